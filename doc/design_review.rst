@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+got only the requirements and the plan, and a second time later from the same
+documents. Each finding below is a case that was worked through the plan and
+failed. The fix is now part of the specification, and the last column names
+the bench run or flow check that exercises it. Bench runs are named as in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four slices each hold an 80-word packet. With arbitration after the
+       read, each switch between slices costs 8 to 9 idle cycles, or a word
+       waits behind up to three packets.
+     - serious
+     - Slices post requests with the length, the spine grants in round robin
+       and spaces grants by length, and a port FIFO covers the back-pressure
+       round trip.
+     - bench run ``workload`` (``egress_gbps``, ``read_to_egress_cycles``)
+   * - R2
+     - A gapped sender commits its next frame start long after the marker
+       packet, so a search started at the marker finds no ``T`` and times out
+       in every frame.
+     - serious
+     - The search starts when the current slot holds the frame start that
+       follows a sent marker packet, and the wait counts from then.
+     - bench run ``cutover``, gapped sender case
+   * - R3
+     - A pending source that never matches held the current flow for the
+       whole wait, so the current ring overran in every frame.
+     - serious
+     - The wait also ends when the current slot has fewer than 128 free words
+       or no free descriptor.
+     - bench run ``cutover``, dead source and wrong offset cases
+   * - R4
+     - After reset, or after a memory test, an output has no current source,
+       so no marker packet is ever sent and the output stays dark.
+     - serious
+     - An output with no current source takes the pending slot's first stored
+       frame start, with a sequence offset of zero.
+     - bench runs ``cutover`` (first after reset) and ``bist`` (first after a
+       test)
+   * - R5
+     - ``csr_req`` rises during ``reg_rst_n``. The ``clk`` side saw the raw
+       pin and performed the access.
+     - serious
+     - ``csr_*`` is registered on ``reg_clk``, and only the request flop,
+       cleared by ``reg_rst_n``, crosses.
+     - bench run ``resets_register``
+   * - R6
+     - The ``clk`` side acknowledges, then ``rst_n`` clears it, and the stale
+       acknowledge still raises ``csr_ack``, so the write is lost.
+     - serious
+     - The main reset reaches the ``reg_clk`` side through its own
+       synchroniser, ``csr_ack`` cannot rise while it is asserted, and an
+       unused acknowledge is discarded, so the access is performed again.
+     - bench run ``resets_main``
+   * - R7
+     - About 2,460 spine flops on ``clk`` in three chains is about 820 a
+       chain, against 700.
+     - serious
+     - The spine has 8 chains (seven on ``clk``, one on ``reg_clk``) and the
+       top has 48 scan ports.
+     - floorplan and scan check in CI, scan shift simulation
+   * - R8
+     - The slice outline was sized with the memories' Liberty area, so the
+       first estimate was already over 52% before scan and repair growth.
+     - serious
+     - Macros count by their LEF footprint and the outline is derived from
+       the first synthesis.
+     - floorplan check (utilization at placement)
+   * - R9
+     - The pending source leads by nearly the whole ring, the match is the
+       oldest packet, and the writer passes its start while the search is in
+       its pipeline.
+     - moderate
+     - The matched entry is checked again in the swap cycle, and a discarded
+       entry counts as no match.
+     - bench run ``cutover``, retire race case
+   * - S1
+     - A hold sent only to the slice being read lets the next granted slice
+       start into the packet in flight. The bank phase also runs on during a
+       hold, so an odd-length hold shifts the read by a cycle.
+     - serious
+     - One hold goes to every slice and freezes pops and grant counts alike.
+       Each read lane reads up to two words ahead into a buffer, so it resumes
+       on time in either bank phase.
+     - bench run ``backpressure``
+   * - S2
+     - Two packets of one slice back to back, the second one's first word
+       read a cycle early from the same bank: both words need the single read
+       mux and register in the same cycle.
+     - serious
+     - Two read lanes, each with its own mux and register, taken by
+       alternate packets.
+     - bench runs ``backpressure`` and ``workload``
+   * - S3
+     - The current source stops in mid-frame. A forced cutover still waited
+       for a sent marker and a current frame start, so the output stayed
+       silent.
+     - serious
+     - A forced cutover waits for neither and takes the pending slot's next
+       stored frame start.
+     - bench run ``cutover``, forced case from a stopped source
+   * - S4
+     - Changing the pending source left the old source's packets in the slot,
+       and the search could match one of them.
+     - serious
+     - A write of ``PENDING_SOURCE`` clears the slot, and a swap clears the
+       new pending slot.
+     - bench run ``pending_change``
+   * - S5
+     - A cutover to the oldest stored frame start while the pending flow's
+       next packet is arriving: after the swap, the arriving packet meets
+       unread data and is dropped.
+     - serious
+     - At each first word in the pending slot, stored packets within 128
+       ring words are discarded and one descriptor is kept free.
+     - bench run ``pending_change``, arrival case
+   * - S6
+     - ``csr_req`` stays high after ``csr_ack`` across a main reset, and the
+       ``clk`` side performs the acknowledged write again.
+     - serious
+     - The request flop clears when ``csr_ack`` rises and stays clear until
+       ``csr_req`` and the synchronised acknowledge are both low.
+     - bench run ``resets_main``

@@ -1,0 +1,312 @@
+Talc-FAS plan
+=============
+
+Talc-FAS is the frame-accurate flow switcher of the broadcast IP media
+switch. One instance takes the classified source stream at one 128-bit word
+per cycle, buffers four flows in each of four slices and sends eight
+switchable outputs back out on one merged 128-bit egress stream. It runs at
+1.125 GHz (888 ps) in ASAP7, at SS, 0.63 V and 100 C, with memory BIST and
+scan. What is seen at the ports and registers is specified in the interface
+document. This page covers the structure, the timing at the slice boundary,
+the floorplan, the clocks and the power grid.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - top level
+     - ``talc_fas``: the spine logic (``talc_spine``) and four slices
+   * - hardened partition
+     - ``talc_slice``, instances ``u_slice0`` (south-east), ``u_slice1``
+       (north-east), ``u_slice2`` (south-west, mirrored), ``u_slice3``
+       (north-west, mirrored)
+   * - clocks
+     - ``clk`` 888 ps, ``reg_clk`` 4 ns, both 10 ns in scan shift
+   * - modes
+     - ``func``, ``scan_shift``, ``mbist``
+   * - resets
+     - ``rst_n`` (main), ``reg_rst_n`` (register port)
+   * - memories
+     - ``u_memory0`` to ``u_memory7`` in each slice, memory ``m`` is bank
+       ``m % 2`` of slot ``m / 2``, each a ``talc_sram`` around
+       ``fakeram_256x128`` (instance ``u_macro``)
+
+Every functional flop has a synchronous reset, because the ASAP7 scan flops
+have none. Only the reset synchronisers assert asynchronously, and they stay
+out of the scan chains.
+
+Slice structure
+---------------
+
+Slots ``0`` and ``1`` belong to output 0 and slots ``2`` and ``3`` to output
+1. Which slot of a pair is current is a bit of the output. Each slot has a
+512-word ring over its two memories: word address bit 0 is the bank, bits 8 to
+1 the row. A slot's descriptor queue holds ``DESCRIPTOR_DEPTH`` entries of
+start address (9 bits), length less one (7 bits), bytes in the last word less
+one (4 bits), timestamp (32), sequence number (16), marker and frame start.
+The descriptor is committed at the last word.
+
+A free-running phase bit gives bank ``p`` of every slot to writes in cycles of
+phase ``p`` and to reads in the other cycles. An ingress word whose bank does
+not match the phase waits one cycle in a delay register. Consecutive words of
+a packet alternate banks, so a burst keeps its alignment once taken.
+
+The egress side has two read lanes. Consecutive packets of a slice take
+alternate lanes, so the first word of one packet and the last word of the one
+before can be read in the same cycle from different memories. Each lane has
+its own 8-way read mux, split into a pair mux beside each memory pair and a
+4-way mux in the logic strip, and its own read data register. A lane reads a
+word up to two cycles ahead of the cycle in which it is sent and holds it in a
+two-word buffer. The buffer absorbs both a bank-phase wait and a hold of any
+length.
+
+The cutover search compares the 32-bit target with every descriptor of the
+pending slot in parallel, over a registered pipeline of several cycles. It is
+not on the latency path. The matched entry is checked again in the cycle of
+the swap, and an entry that was discarded meanwhile counts as no match.
+
+Spine structure
+---------------
+
+The spine registers the ingress port, extracts marker, timestamp and sequence
+number, and looks the flow up in a 256-entry frame start table (one flop per
+flow). It broadcasts the word and its header fields through one register per
+slice row. On the way back, it merges the four slices' egress words in one
+register per row and a final merge into the port register, with a port FIFO
+for back-pressure. The egress scheduler grants slice requests one at a time in
+round robin. The register port, the BIST controller and the test pins are at
+the north end.
+
+Slice ports and timing
+----------------------
+
+Every slice input and output is registered inside the slice. The paths from a
+spine register to a slice pin, and from a slice pin to a spine register, are
+the same length in all four placed contexts, so one budget set serves all
+slices. Each side gets 40% of the period (355 ps) and the rest is wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Count
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - 2 in
+   * - source broadcast
+     - ``source_valid``, ``source_sop``, ``source_last``,
+       ``source_data[127:0]``, ``source_keep[15:0]``, ``source_flow[7:0]``,
+       ``source_frame_start``, ``source_marker``, ``source_timestamp[31:0]``,
+       ``source_sequence[15:0]``
+     - 205 in
+   * - egress
+     - ``egress_request``, ``egress_request_output``,
+       ``egress_request_words[6:0]``, ``egress_valid``, ``egress_last``,
+       ``egress_data[127:0]``, ``egress_keep[15:0]``, ``egress_output`` out;
+       ``egress_grant``, ``egress_hold`` in
+     - 156 out, 2 in
+   * - register bus
+     - ``regbus_req``, ``regbus_write``, ``regbus_addr[7:0]``,
+       ``regbus_wdata[31:0]`` in; ``regbus_ack``, ``regbus_rdata[31:0]`` out
+     - 42 in, 33 out
+   * - BIST
+     - ``bist_active``, ``bist_valid``, ``bist_write``, ``bist_addr[7:0]``,
+       ``bist_pattern[1:0]``, ``bist_check``, ``bist_clear`` in;
+       ``bist_fail[7:0]`` out
+     - 15 in, 8 out
+   * - test
+     - ``test_mode``, ``test_se``, ``test_si[9:0]`` in; ``test_so[9:0]`` out
+     - 12 in, 10 out
+
+Reset
+^^^^^
+
+``rst_n`` at the slice is synchronous to ``clk`` and comes from the spine's
+reset pipeline. It is held low for at least 8 cycles.
+
+Source broadcast
+^^^^^^^^^^^^^^^^
+
+``source_valid`` marks a word. ``source_sop`` marks the first word of a packet
+and ``source_last`` the last. ``source_flow`` and ``source_keep`` are valid on
+every word. ``source_frame_start``, ``source_marker``, ``source_timestamp`` and
+``source_sequence`` are valid with ``source_sop`` and are only sampled then.
+The spine never sends a word with ``source_valid`` while ``bist_active`` is
+high.
+
+Egress request and grant
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice posts one packet at a time: ``egress_request`` high, with the output in
+``egress_request_output`` and the length less one in ``egress_request_words``,
+all held until the grant. ``egress_grant`` is a one-cycle pulse. After the edge
+at which the slice samples ``egress_grant`` high, its request pins show either
+no request or its next packet from the following edge on. The spine
+grants a slice only while it sees that slice's request, and never grants the
+same slice again before it has seen the request pins change after the grant.
+
+An edge at which the slice samples ``egress_hold`` low is a *tick*. The spine
+drives ``egress_grant`` high only in cycles in which it drives
+``egress_hold`` low, so a grant is always sampled at a tick. Word ``k`` of a
+packet whose grant was sampled at tick 0 is popped at tick ``L + k``, where
+``L`` is a constant of the slice, and appears on the egress pins after the
+second edge following its pop edge, whatever ``egress_hold`` does meanwhile.
+No word is popped at an edge where ``egress_hold`` is sampled high.
+
+The spine spaces grants: after granting an ``n``-word packet at one of its
+ticks, it grants nothing for the next ``n - 1`` of its ticks. The words of all
+slices then meet the merge in grant order, one per tick, and never collide.
+``egress_valid`` of a slice is high only with a word of a granted packet,
+``egress_last`` marks the packet's last word, and ``egress_output`` names the
+output. ``egress_keep`` is all ones except on the last word.
+
+Register bus
+^^^^^^^^^^^^
+
+``regbus_req`` is a one-cycle strobe with ``regbus_write``, ``regbus_addr``
+(the word offset within the slice's window, byte offset bits 9 to 2) and
+``regbus_wdata``. The slice answers every strobe with exactly one one-cycle
+``regbus_ack`` within 4 cycles after sampling it, with ``regbus_rdata`` valid
+in the same cycle after a read. The spine keeps at most one access
+outstanding. Offsets from ``0x400`` in a slice window are decoded as unmapped
+by the spine and never reach the slice.
+
+BIST bus
+^^^^^^^^
+
+``bist_active`` is high for the whole test, from before ``bist_clear`` until
+after the last compare has been recorded. While it is high the collars drive
+the memories from the bus and functional accesses are blocked.
+``bist_clear`` is a one-cycle pulse that clears the sticky fail flags.
+Each cycle with ``bist_valid`` high is one operation on all eight memories at
+``bist_addr``: a write when ``bist_write`` is high, otherwise a read, which is
+compared with the expected word when ``bist_check`` is high. Bit ``j`` of the
+written and expected word is
+``bist_pattern[0] ^ (bist_pattern[1] & (j[0] ^ bist_addr[0]))``, so pattern
+``00`` and ``01`` are solid backgrounds and ``10`` and ``11`` checkerboards.
+``bist_fail[m]`` is the sticky flag of memory ``m`` and reflects every checked
+read within 6 edges after the slice sampled it. When the slice samples
+``bist_active`` falling, it clears its stored packets, searches, current
+sources, ``arm`` and ``force``, and keeps the rest of its configuration.
+
+Latency budgets
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Spine
+     - Slice
+     - Total, bound
+   * - ingress to memory write
+     - port edge (1), header and lookup (2), row register (3)
+     - input register (4), match and address (5), bank delay (6), write at
+       edge 6 or 7
+     - 7, bound 8
+   * - memory read to egress
+     - row merge (+1 after the slice pin), port register (+2), transfer (+3)
+     - read data register (+1), lane buffer (up to +3), rewrite, output
+       register, at most 5 edges from read to the slice pin
+     - at most 8, bound 9
+
+The ingress figure counts both the accepting edge and the writing edge.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.5 times as wide as it is tall. The spine runs
+up the centre, with two slices on each side. The west slices are mirrored
+(MY), so every slice's single pin edge faces the spine, and the pin order from
+south to north is the same in all four. Ingress, egress, ``clk`` and ``rst_n``
+enter at the spine's south end, next to the fabric tiles that share the clock
+root. ``reg_clk``, ``reg_rst_n``, the register port and the test pins use the
+north edge.
+
+Slice outline
+^^^^^^^^^^^^^
+
+Slice utilization counts standard cells (without fill, tap or decap) and
+macros, by their LEF footprint, over the slice core. The target is 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - macros
+     - 11,236 um\ :sup:`2`
+     - 8 x 16.72 x 84 um
+   * - core
+     - 208 x 146 um, 30,368 um\ :sup:`2`
+     - width: 12 um pin channel, four pairs of 16.72 + 12 + 16.72 um, gaps
+       between pairs and edges. Height: 84 um macro row and a 56 um logic
+       strip, plus margins
+   * - room for cells at 52%
+     - 4,555 um\ :sup:`2`
+     - 0.52 x 30,368 - 11,236
+   * - cells expected
+     - about 4,540 um\ :sup:`2`
+     - 3,400 um\ :sup:`2` synthesised, 24% growth through scan, tree and
+       repair, 320 um\ :sup:`2` of hold buffers at the memory inputs
+
+The memories form one row along the slice's north edge as four mirrored
+pairs. In each pair the left memory is mirrored, so both memories' pins face a
+12 um channel that holds their collars and the pair's read muxes. A 12 um
+channel between the pin edge and the first pair leaves room for pin escape.
+The logic strip under the memory row holds the input registers and the egress
+path beside the pin edge, and the flow slots and search logic beside their
+pairs. The slice routes signals on M1 to M5.
+
+About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.192 um
+they need 93 um of the 146 um edge. ``clk`` sits at mid-height. The register,
+BIST and test groups are at the north end of the edge, next to the BIST bus in
+the spine.
+
+Top outline
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - die
+     - about 476 x 314 um
+     - two slices of 208 um and a 48 um spine across, two slices of 146 um
+       and a 10 um channel up, plus margins. Ratio 1.52
+   * - channels between slices
+     - 10 um
+     - at most 12 um by the specification
+   * - top routing
+     - signals on M1 to M7, power on M8 and M9
+     -
+
+Clocks
+------
+
+The ``clk`` root is the south pin. The top tree runs a trunk up the spine,
+with a tap for each slice row and for the spine's registers. Each slice's
+``clk`` pin sits at mid-height of its pin edge, and the memory clock pins are
+sinks of the ordinary tree, balanced with the flops. The insertion budget at
+SS is 240 ps from the root to a slice pin and 320 ps from the slice pin to its
+farthest sink, with the spine's sinks balanced to the same total. That is
+560 ps against the 595 ps cap, and the skew is at most 100 ps over every sink
+of both levels, measured on flat timing. The ``reg_clk`` tree is local to the
+north end of the spine.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails, M5 straps (also over the memories, whose
+supply pins are M4 stripes) and M6 straps as its supply pins. The top adds M7
+straps that land on the slice M6 pins and a mesh on M8 and M9. The
+specification's 2.5% static drop is shared as 1.0% inside the slice and 1.5%
+at the top, each at 4 mW per memory, because the drops of the two levels add.
