@@ -357,7 +357,8 @@ Spine registers
    * - ``0x001C``
      - ``BIST_CYCLES``
      - RO
-     - cycles from the start write to done, of the last test
+     - cycles from the edge of the start write to the edge that sets done,
+       of the last completed test
    * - ``0x0020``
      - ``INGRESS_PACKETS``
      - RO
@@ -480,8 +481,8 @@ raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
 and holds them until ``csr_ack`` rises. ``csr_rdata`` is valid while
 ``csr_ack`` is high after a read. The requester then lowers ``csr_req``, and
 ``csr_ack`` falls after it. A new request may start once ``csr_ack`` is low.
-Each access is performed exactly once, and an access takes about 20 cycles of
-``reg_clk``.
+Each access is performed exactly once, and a whole handshake takes about 9
+cycles of ``reg_clk``.
 
 Each access that ``csr_ack`` acknowledges has taken effect. ``csr_ack`` stays
 high until ``csr_req`` falls, however long that takes, and nothing is
@@ -510,7 +511,9 @@ alone clears all configuration. A register request that is outstanding, or
 that arrives during the reset, waits and is performed after the reset ends. An
 access that was performed but not yet acknowledged when the reset started is
 performed again after the reset, and then acknowledged. ``csr_ack`` never rises
-while ``rst_n`` is low.
+while ``rst_n`` is low. If ``csr_ack`` was already high when the main reset
+started, it is held low during the reset and rises again after it while
+``csr_req`` is still high, and the access is not performed again.
 
 A reset of the register domain alone clears the request and ``csr_ack``.
 ``csr_ack`` is low while ``reg_rst_n`` is low. A request raised during the
@@ -532,7 +535,8 @@ memories in parallel. At the end each slice clears its stored packets and each
 output's current source, keeps the rest of its configuration (pending sources,
 offsets, wait limits) and clears ``arm`` and ``force``. ``BIST_STATUS`` shows
 done, with pass set if no memory failed, ``BIST_FAIL_MAP`` shows which failed,
-and ``in_ready`` rises again. Each output is then silent until its next
+and ``in_ready`` rises again. Done is set only once the datapath is released.
+The frame start table is not cleared by a test. Each output is then silent until its next
 cutover, which takes the pending slot's first stored frame start as for an
 output with no current source.
 
