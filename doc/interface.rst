@@ -171,7 +171,9 @@ that is enabled or changed in mid-packet skips the rest of that packet. Two
 outputs may select the same flow, and both slots of one output may select the
 same flow. Each slot then stores its own copy.
 
-The current slot is read in arrival order. A packet is sent only once all of
+The current slot is read in arrival order. A packet counts as sent once the
+output has committed to sending it, which happens before its first word
+leaves and is never withdrawn. A packet is sent only once all of
 its words are stored (store and forward), so a packet is never cut short on
 egress.
 
@@ -193,7 +195,7 @@ Drops
      - either
      - the whole packet is dropped
      - ``MALFORMED_DROPS``
-   * - would overwrite a word not yet sent
+   * - would overwrite a word not yet sent (up to two words early)
      - current
      - the whole packet is dropped
      - ``OVERRUN_DROPS``
@@ -404,7 +406,7 @@ output ``o``. Offsets from ``0x080`` to ``0xFFF`` in a slice are unmapped.
    * - ``0x10``
      - ``CURRENT_SOURCE``
      - RO
-     - [7:0] flow, [8] valid
+     - [7:0] flow, [8] valid. A memory test clears valid and keeps the flow
    * - ``0x14``
      - ``CURRENT_OFFSET``
      - RO
@@ -428,7 +430,7 @@ output ``o``. Offsets from ``0x080`` to ``0xFFF`` in a slice are unmapped.
    * - ``0x28``
      - ``MALFORMED_DROPS``
      - RO
-     - malformed packets dropped by either slot of the output
+     - malformed packets dropped by the output's slots, each packet once
 
 A write of ``PENDING_SOURCE`` discards every packet in the pending slot, drops
 any packet that the slot is storing, and makes the slot store the new source

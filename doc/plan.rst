@@ -163,7 +163,10 @@ ticks, it grants nothing for the next ``n - 1`` of its ticks. The words of all
 slices then meet the merge in grant order, one per tick, and never collide.
 ``egress_valid`` of a slice is high only with a word of a granted packet,
 ``egress_last`` marks the packet's last word, and ``egress_output`` names the
-output. ``egress_keep`` is all ones except on the last word.
+output. ``egress_keep`` is all ones except on the last word. All egress data pins are
+zero while ``egress_valid`` is low, so the spine merges the slices with an OR.
+While the slice samples ``bist_active`` high it posts no request, and the spine
+grants none.
 
 Register bus
 ^^^^^^^^^^^^

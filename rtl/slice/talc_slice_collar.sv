@@ -1,0 +1,99 @@
+// BIST collar of one memory: input mux and a two-stage compare of the read data
+module talc_slice_collar (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         bist_active,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_address,
+  input  logic [1:0]   bist_pattern,
+  input  logic         bist_check,
+  input  logic         bist_clear,
+
+  input  logic         function_enable,
+  input  logic         function_write,
+  input  logic [7:0]   function_address,
+  input  logic [127:0] function_data,
+
+  output logic         memory_enable,
+  output logic         memory_write,
+  output logic [7:0]   memory_address,
+  output logic [127:0] memory_data,
+  input  logic [127:0] read_data,
+
+  output logic         fail
+);
+
+  // Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0]))
+  logic even_bit;
+  logic odd_bit;
+
+  assign even_bit = bist_pattern[0] ^ (bist_pattern[1] & bist_address[0]);
+  assign odd_bit = bist_pattern[0] ^ (bist_pattern[1] & !bist_address[0]);
+
+  // Input mux
+  always_comb begin
+    if (bist_active) begin
+      memory_enable = bist_valid;
+      memory_write = bist_write;
+      memory_address = bist_address;
+      for (int j = 0; j < 64; j++) begin
+        memory_data[2 * j] = even_bit;
+        memory_data[2 * j + 1] = odd_bit;
+      end
+    end else begin
+      memory_enable = function_enable;
+      memory_write = function_write;
+      memory_address = function_address;
+      memory_data = function_data;
+    end
+  end
+
+  // Expected word follows the read by one edge
+  logic checking;
+  logic expected_even;
+  logic expected_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+      expected_even <= 1'b0;
+      expected_odd <= 1'b0;
+    end else begin
+      checking <= bist_active && bist_valid && !bist_write && bist_check;
+      expected_even <= even_bit;
+      expected_odd <= odd_bit;
+    end
+  end
+
+  // XOR and partial ORs, then the sticky flag
+  logic [127:0] difference;
+  logic [7:0]   partial;
+  logic [7:0]   partial_fail;
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      difference[2 * j] = read_data[2 * j] ^ expected_even;
+      difference[2 * j + 1] = read_data[2 * j + 1] ^ expected_odd;
+    end
+    for (int k = 0; k < 8; k++) begin
+      partial[k] = |difference[16 * k +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_fail <= '0;
+      fail <= 1'b0;
+    end else begin
+      partial_fail <= checking ? partial : 8'h00;
+      if (bist_clear) begin
+        fail <= 1'b0;
+      end else if (partial_fail != 8'h00) begin
+        fail <= 1'b1;
+      end
+    end
+  end
+
+endmodule
