@@ -161,7 +161,7 @@ There are eight outputs, two in each of four slices. Output ``o`` of slice
 ``s`` is egress port ``2 * s + o`` and has its registers at
 ``0x1000 * (s + 1) + 0x40 * o``. Each output owns two slots. A slot stores the
 packets of one flow in a ring of 512 words with up to ``DESCRIPTOR_DEPTH``
-packets (8 in this release, read from ``CONFIG``). At any time one slot of an
+packets (4 in this release, read from ``CONFIG``). At any time one slot of an
 output is its *current* slot, which holds the flow that it plays, and the other
 is its *pending* slot, which holds the flow that it may cut over to.
 

@@ -2,7 +2,7 @@
 package talc_slice_pkg;
 
   // Descriptors per slot, 4 to 16
-  parameter int DESCRIPTOR_DEPTH = 8;
+  parameter int DESCRIPTOR_DEPTH = 4;
 
   localparam int INDEX_WIDTH = $clog2(DESCRIPTOR_DEPTH);
   localparam int COUNT_WIDTH = $clog2(DESCRIPTOR_DEPTH + 1);
