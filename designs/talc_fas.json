@@ -1,0 +1,100 @@
+{
+  "top": "talc_fas",
+  "files": [
+    "rtl/common/talc_clock_gate.sv",
+    "rtl/common/talc_reset_sync.sv",
+    "rtl/common/talc_sram.sv",
+    "rtl/common/talc_sync.sv",
+    "rtl/slice/talc_slice_pkg.sv",
+    "rtl/slice/talc_slice_collar.sv",
+    "rtl/slice/talc_slice_counter.sv",
+    "rtl/slice/talc_slice_egress.sv",
+    "rtl/slice/talc_slice_output.sv",
+    "rtl/slice/talc_slice_slot.sv",
+    "rtl/slice/talc_slice.sv",
+    "rtl/spine/talc_spine.sv",
+    "rtl/spine/talc_spine_bist.sv",
+    "rtl/spine/talc_spine_egress.sv",
+    "rtl/spine/talc_spine_ingress.sv",
+    "rtl/spine/talc_spine_port_fifo.sv",
+    "rtl/spine/talc_spine_register_access.sv",
+    "rtl/spine/talc_spine_register_port.sv",
+    "rtl/spine/talc_spine_registers.sv",
+    "rtl/spine/talc_spine_row.sv",
+    "rtl/spine/talc_spine_scheduler.sv",
+    "rtl/talc_fas.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "talc_fas_tb",
+    "files": [
+      "model/talc_model_pkg.sv",
+      "tb/talc_tb_pkg.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/talc_fas_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=cutover",
+      "+test=gap",
+      "+test=nomatch",
+      "+test=forced",
+      "+test=race",
+      "+test=drops",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=reset_main",
+      "+test=reset_register",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/talc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "talc_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/talc_fas/config.mk",
+    "sdc": [
+      "flow/talc_fas/func.sdc",
+      "flow/talc_fas/mbist.sdc",
+      "flow/talc_fas/scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

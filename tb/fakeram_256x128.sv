@@ -1,0 +1,54 @@
+// Behavioural model of the 256x128 kit memory for simulation
+`timescale 1ns/1ps
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+  logic [31:0] noise;
+  int slice_number;
+  int memory_number;
+
+  initial begin
+    slice_number = talc_tb_pkg::path_number($sformatf("%m"), "u_slice");
+    memory_number = talc_tb_pkg::path_number($sformatf("%m"), "u_memory");
+    noise = 32'h1234_5678 ^ (slice_number * 32'h0101_0101) ^ (memory_number * 32'h1111_0000);
+  end
+
+  function automatic bit faulty();
+    return talc_tb_pkg::fault_enable && talc_tb_pkg::fault_slice == slice_number
+        && talc_tb_pkg::fault_memory == memory_number;
+  endfunction
+
+  // Write replaces the word. Read data follows a read edge only; after an idle edge
+  // rd_out changes to a value it did not hold, so that stale read data is caught.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        logic [127:0] stored;
+        stored = wd_in;
+        if (faulty())
+          stored[talc_tb_pkg::fault_bit] = talc_tb_pkg::fault_value;
+        mem[addr_in] <= stored;
+        rd_out <= mem[addr_in];
+        talc_tb_pkg::note_write($realtime, slice_number, memory_number, addr_in, wd_in);
+      end else begin
+        logic [127:0] word;
+        word = mem[addr_in];
+        if (faulty())
+          word[talc_tb_pkg::fault_bit] = talc_tb_pkg::fault_value;
+        rd_out <= word;
+        talc_tb_pkg::note_read($realtime, slice_number, memory_number, addr_in, word);
+      end
+    end else begin
+      noise <= {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+      rd_out <= rd_out ^ {noise, ~noise, noise ^ 32'hA5A5_5A5A, noise | 32'h1};
+    end
+  end
+
+endmodule

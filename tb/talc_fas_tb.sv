@@ -1,0 +1,1728 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of talc_fas
+module talc_fas_tb;
+
+  import talc_model_pkg::*;
+  import talc_tb_pkg::*;
+
+  // ------------------------------------------------------------------ clocks
+
+  real period_ns = 0.888;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts off the clk grid so that the two never keep a fixed phase
+  initial begin
+    #1.37;
+    forever #2.0 reg_clk = ~reg_clk;
+  end
+
+  // ------------------------------------------------------------------ design
+
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [127:0] in_data = '0;
+  logic [15:0] in_keep = '0;
+  logic in_last = 1'b0;
+  logic [7:0] in_flow = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [127:0] out_data;
+  logic [15:0] out_keep;
+  logic out_last;
+  logic [2:0] out_port;
+  logic csr_req = 1'b0;
+  logic csr_ack;
+  logic csr_write = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic [31:0] csr_rdata;
+  logic test_mode = 1'b0;
+  logic test_se = 1'b0;
+  logic [47:0] test_si = '0;
+  logic [47:0] test_so;
+
+  talc_fas dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_keep   (in_keep),
+    .in_last   (in_last),
+    .in_flow   (in_flow),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .out_keep  (out_keep),
+    .out_last  (out_last),
+    .out_port  (out_port),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_ack   (csr_ack),
+    .csr_write (csr_write),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_rdata (csr_rdata),
+    .test_mode (test_mode),
+    .test_se   (test_se),
+    .test_si   (test_si),
+    .test_so   (test_so)
+  );
+
+  // ------------------------------------------------------------------ run state
+
+  string test_name = "workload";
+  talc_model model;
+  int depth = 8;
+  int errors = 0;
+  longint cycle = 0;
+  realtime edge_time = 0.0;
+  bit checks_on = 1'b0;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LONG = 3;
+  int ready_mode = READY_HIGH;
+  int stall_left = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0t cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic bit [15:0] output_address(int o, int offset);
+    return 16'(32'h1000 * (o / 2 + 1) + 32'h40 * (o % 2) + offset);
+  endfunction
+
+  localparam int PENDING_SOURCE = 'h00;
+  localparam int PENDING_OFFSET = 'h04;
+  localparam int CUTOVER = 'h08;
+  localparam int WAIT_LIMIT = 'h0C;
+  localparam int CURRENT_SOURCE = 'h10;
+  localparam int CURRENT_OFFSET = 'h14;
+  localparam int SEQUENCE_OFFSET = 'h18;
+  localparam int CUTOVERS = 'h1C;
+  localparam int MISSES = 'h20;
+  localparam int OVERRUN_DROPS = 'h24;
+  localparam int MALFORMED_DROPS = 'h28;
+
+  localparam bit [15:0] ID = 16'h0000;
+  localparam bit [15:0] CONFIG = 16'h0004;
+  localparam bit [15:0] BIST_CONTROL = 16'h0010;
+  localparam bit [15:0] BIST_STATUS = 16'h0014;
+  localparam bit [15:0] BIST_FAIL_MAP = 16'h0018;
+  localparam bit [15:0] BIST_CYCLES = 16'h001C;
+  localparam bit [15:0] INGRESS_PACKETS = 16'h0020;
+  localparam bit [15:0] INGRESS_FRAME_STARTS = 16'h0024;
+  localparam bit [15:0] EGRESS_PACKETS = 16'h0028;
+
+  // ------------------------------------------------------------------ watchdog
+
+  real watchdog_us = 150.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    talc_model_pkg::trace = trace;
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s did not finish in %0.0f us", test_name, watchdog_us));
+    $finish;
+  end
+
+  // ------------------------------------------------------------------ ingress driver
+
+  talc_packet send_queue[$];
+  int idle_queue[$];
+  talc_source feed[$];
+  int feed_index = 0;
+  bit feed_enable = 1'b0;
+  bit ingress_gaps = 1'b0;
+  bit ingress_junk = 1'b0;
+  talc_packet word_packet = null;
+  int word_index = 0;
+  int idle_left = 0;
+  bit packet_open = 1'b0;
+  longint ingress_words = 0;
+  longint ingress_tag_cycle[longint];
+  bit measure = 1'b0;
+
+  function automatic talc_packet next_ingress_packet();
+    talc_packet p;
+    if (send_queue.size() > 0) begin
+      p = send_queue.pop_front();
+      idle_left = idle_queue.pop_front();
+      return p;
+    end
+    if (feed_enable && feed.size() > 0) begin
+      p = feed[feed_index % feed.size()].next(model);
+      feed_index++;
+      return p;
+    end
+    return null;
+  endfunction
+
+  function automatic void drive_ingress();
+    if (ingress_junk) begin
+      in_valid <= 1'b1;
+      in_data <= {$urandom, $urandom, $urandom, $urandom};
+      in_keep <= 16'hFFFF;
+      in_last <= $urandom_range(1, 0);
+      in_flow <= $urandom;
+      return;
+    end
+    if (word_packet == null)
+      word_packet = next_ingress_packet();
+    if (word_packet != null && idle_left == 0 && !(ingress_gaps && $urandom_range(7, 0) == 0)) begin
+      in_valid <= 1'b1;
+      in_data <= word_packet.data[word_index];
+      in_keep <= word_packet.keep(word_index);
+      in_last <= word_index == word_packet.words - 1;
+      in_flow <= word_packet.flow[7:0];
+    end else begin
+      if (idle_left > 0)
+        idle_left--;
+      in_valid <= 1'b0;
+      in_data <= {$urandom, $urandom, $urandom, $urandom};
+      in_keep <= $urandom;
+      in_last <= $urandom_range(1, 0);
+      in_flow <= $urandom;
+    end
+  endfunction
+
+  bit trace = 1'b0;
+
+  function automatic void ingress_transfer();
+    talc_packet p;
+    p = word_packet;
+    if (ingress_junk || p == null)
+      return;
+    if (word_index == 0)
+      model.ingress_first(p, cycle);
+    if (trace && word_index == p.words - 1)
+      $display("trace %0d in  packet %0d flow %0d words %0d marker %0d frame start %0d ts %08x from %0d", cycle,
+               p.id, p.flow, p.words, p.marker, p.frame_start, p.timestamp, p.first_cycle);
+    if (measure)
+      ingress_tag_cycle[talc_packet::tag(p.id, word_index)] = cycle;
+    ingress_words++;
+    packet_open = 1'b1;
+    word_index++;
+    if (word_index == p.words) begin
+      model.ingress_last(p, cycle);
+      packet_open = 1'b0;
+      word_packet = null;
+      word_index = 0;
+    end
+  endfunction
+
+  task automatic send(talc_packet p, int idle = 0);
+    send_queue.push_back(p);
+    idle_queue.push_back(idle);
+  endtask
+
+  task automatic wait_ingress_idle();
+    while (send_queue.size() > 0 || word_packet != null)
+      @(posedge clk);
+  endtask
+
+  task automatic abort_ingress();
+    send_queue.delete();
+    idle_queue.delete();
+    word_packet = null;
+    word_index = 0;
+    idle_left = 0;
+    packet_open = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------ egress monitor
+
+  talc_packet egress_packet = null;
+  bit egress_skip = 1'b0;
+  int egress_index = 0;
+  int egress_port_number = 0;
+  bit [127:0] egress_first_word;
+  bit hold_valid = 1'b0;
+  bit [127:0] hold_data;
+  bit [15:0] hold_keep;
+  bit hold_last;
+  bit [2:0] hold_port;
+  longint egress_words = 0;
+  longint last_not_ready = 0;
+  longint read_tag_cycle[longint];
+  int ingress_to_write_max = 0;
+  int read_to_egress_max = 0;
+  longint latency_samples = 0;
+
+  function automatic bit [127:0] keep_mask(bit [15:0] keep);
+    bit [127:0] mask;
+    for (int lane = 0; lane < 16; lane++)
+      mask[8*lane +: 8] = {8{keep[lane]}};
+    return mask;
+  endfunction
+
+  // Slices are served in round robin, and each slice alternates its two outputs. A slice or
+  // output that had a packet ready well before the previous grant of its rival must not be
+  // passed over twice.
+  longint slice_start[4] = '{-1, -1, -1, -1};
+  longint port_start[8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  localparam int ORDER_MARGIN = 64;
+
+  function automatic void round_robin(int port);
+    int slice;
+    longint previous;
+    slice = port / 2;
+    previous = slice_start[slice];
+    if (previous >= 0) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other == slice || slice_start[other] > previous)
+          continue;
+        for (int k = 0; k < 2; k++)
+          if (model.ready_since(2 * other + k) + ORDER_MARGIN < previous)
+            fail($sformatf("slice %0d was passed over: output %0d had a packet ready since cycle %0d",
+                           other, 2 * other + k, model.ready_since(2 * other + k)));
+      end
+    end
+    previous = port_start[port];
+    if (previous >= 0 && port_start[port ^ 1] < previous && model.ready_since(port ^ 1) + ORDER_MARGIN < previous)
+      fail($sformatf("output %0d was passed over by output %0d of its slice", port ^ 1, port));
+    slice_start[slice] = cycle;
+    port_start[port] = cycle;
+  endfunction
+
+  function automatic void egress_transfer();
+    bit [127:0] expected;
+    bit [127:0] mask;
+    bit [15:0] keep;
+    bit last;
+    if (egress_skip) begin
+      egress_skip = !out_last;
+      return;
+    end
+    if (egress_packet == null) begin
+      talc_output out;
+      egress_packet = model.egress_start(out_port, out_data, cycle);
+      if (egress_packet == null) begin
+        fail(model.last_error);
+        if (trace)
+          model.dump(out_port);
+        egress_skip = !out_last;
+        return;
+      end
+      out = model.outputs[out_port];
+      egress_first_word = model.rewritten_first_word(egress_packet, out.sequence_offset, out.current_offset);
+      round_robin(out_port);
+      if (trace)
+        $display("trace %0d out packet %0d flow %0d port %0d", cycle, egress_packet.id, egress_packet.flow, out_port);
+      egress_index = 0;
+      egress_port_number = out_port;
+    end else if (out_port != egress_port_number) begin
+      fail($sformatf("out_port changed from %0d to %0d inside packet %0d", egress_port_number, out_port,
+                     egress_packet.id));
+    end
+    expected = egress_index == 0 ? egress_first_word : egress_packet.data[egress_index];
+    keep = egress_packet.keep(egress_index);
+    last = egress_index == egress_packet.words - 1;
+    mask = keep_mask(keep);
+    if (out_keep != keep)
+      fail($sformatf("packet %0d word %0d: out_keep %04x, expected %04x", egress_packet.id, egress_index,
+                     out_keep, keep));
+    if (out_last != last)
+      fail($sformatf("packet %0d word %0d: out_last %0d, expected %0d", egress_packet.id, egress_index,
+                     out_last, last));
+    if ((out_data & mask) != (expected & mask))
+      fail($sformatf("packet %0d word %0d on output %0d: data %032x, expected %032x", egress_packet.id,
+                     egress_index, out_port, out_data & mask, expected & mask));
+
+    // read to egress, on words that saw out_ready high since their read
+    if (measure) begin
+      longint t;
+      t = talc_packet::tag(egress_packet.id, egress_index);
+      if (read_tag_cycle.exists(t) && read_tag_cycle[t] > last_not_ready) begin
+        int latency;
+        latency = int'(cycle - read_tag_cycle[t]);
+        if (latency > read_to_egress_max)
+          read_to_egress_max = latency;
+        latency_samples++;
+      end
+    end
+
+    model.egress_word(egress_port_number, cycle, last);
+    egress_words++;
+    egress_index++;
+    if (last)
+      egress_packet = null;
+  endfunction
+
+  function automatic void egress_monitor();
+    if (hold_valid) begin
+      if (!out_valid)
+        fail("out_valid fell before its word was transferred");
+      else if (out_data != hold_data || out_keep != hold_keep || out_last != hold_last || out_port != hold_port)
+        fail("egress word changed while out_ready was low");
+    end
+    if (out_valid && out_ready)
+      egress_transfer();
+    hold_valid = out_valid && !out_ready;
+    hold_data = out_data;
+    hold_keep = out_keep;
+    hold_last = out_last;
+    hold_port = out_port;
+  endfunction
+
+  function automatic longint cycle_of(realtime t);
+    return cycle - longint'((edge_time - t) / period_ns + 0.5);
+  endfunction
+
+  function automatic void memory_records();
+    while (writes.size() > 0) begin
+      access_t a;
+      longint t;
+      a = writes.pop_front();
+      t = talc_packet::tag_of_word(a.data);
+      if (measure && t >= 0 && ingress_tag_cycle.exists(t)) begin
+        int latency;
+        latency = int'(cycle_of(a.time_stamp) - ingress_tag_cycle[t] + 1);
+        if (latency > ingress_to_write_max)
+          ingress_to_write_max = latency;
+      end
+    end
+    while (reads.size() > 0) begin
+      access_t a;
+      longint t;
+      a = reads.pop_front();
+      t = talc_packet::tag_of_word(a.data);
+      if (measure && t >= 0)
+        read_tag_cycle[t] = cycle_of(a.time_stamp);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------ reset and handshake checks
+
+  bit rst_low_at_edge = 1'b0;
+  bit rst_low_at_reg_edge = 1'b0;
+  bit reg_rst_low_at_reg_edge = 1'b0;
+  longint release_cycle = 0;
+  bit bist_window = 1'b0;
+  bit bist_ready_fell = 1'b0;
+  bit resume_seen = 1'b0;
+  bit ack_previous = 1'b0;
+  bit req_previous = 1'b0;
+
+  always @(negedge clk) begin
+    if (checks_on && rst_low_at_edge) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready is not low during the main reset");
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low during the main reset");
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (checks_on && (rst_low_at_reg_edge || reg_rst_low_at_reg_edge) && csr_ack !== 1'b0)
+      fail($sformatf("csr_ack is high during the %s reset", rst_low_at_reg_edge ? "main" : "register"));
+  end
+
+  always @(posedge reg_clk) begin
+    rst_low_at_reg_edge = !rst_n;
+    reg_rst_low_at_reg_edge = !reg_rst_n;
+    if (checks_on && rst_n && reg_rst_n) begin
+      if (csr_ack && !ack_previous && !csr_req && !req_previous)
+        fail("csr_ack rose without a request");
+      if (!csr_ack && ack_previous && csr_req && req_previous)
+        fail("csr_ack fell while csr_req was still high");
+    end
+    ack_previous = csr_ack;
+    req_previous = csr_req;
+  end
+
+  // ------------------------------------------------------------------ clock cycle
+
+  string tick_error;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    edge_time = $realtime;
+    rst_low_at_edge = !rst_n;
+    if (!rst_n)
+      release_cycle = cycle;
+
+    if (checks_on && rst_n) begin
+      if (in_ready !== 1'b1 && cycle - release_cycle > 8 && !bist_window)
+        fail("in_ready is low in normal operation");
+      if (in_ready !== 1'b1 && packet_open && cycle - release_cycle > 1)
+        fail("in_ready fell inside a packet");
+      if (bist_window && in_ready !== 1'b1)
+        bist_ready_fell = 1'b1;
+      if (bist_window && bist_ready_fell && in_ready === 1'b1 && !resume_seen) begin
+        resume_seen = 1'b1;
+        model.bist_end(cycle);
+      end
+      if (in_valid && in_ready === 1'b1)
+        ingress_transfer();
+      egress_monitor();
+      memory_records();
+      tick_error = model.tick(cycle, out_ready, 1'b1);
+      if (tick_error != "")
+        fail(tick_error);
+    end else begin
+      if (model != null)
+        void'(model.tick(cycle, out_ready, 1'b0));
+      writes.delete();
+      reads.delete();
+      hold_valid = 1'b0;
+    end
+    if (!out_ready)
+      last_not_ready = cycle;
+
+    drive_ingress();
+    case (ready_mode)
+      READY_HIGH: out_ready <= 1'b1;
+      READY_LOW: out_ready <= 1'b0;
+      READY_RANDOM: out_ready <= $urandom_range(3, 0) != 0;
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          out_ready <= 1'b0;
+        end else if ($urandom_range(999, 0) < 3) begin
+          stall_left = $urandom_range(700, 200);
+          out_ready <= 1'b0;
+        end else begin
+          out_ready <= $urandom_range(5, 0) != 0;
+        end
+      end
+    endcase
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------ register port driver
+
+  bit csr_hold_random = 1'b0;
+  bit csr_reset_seen = 1'b0;
+  bit csr_acknowledged = 1'b0;
+  longint last_request_cycle = 0;
+  longint last_ack_cycle = 0;
+
+  task automatic csr_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, input int hold = -1);
+    int waited;
+    csr_reset_seen = 1'b0;
+    csr_acknowledged = 1'b0;
+    @(posedge reg_clk);
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+    @(posedge reg_clk);
+    last_request_cycle = cycle;
+    if (write)
+      model.write_begin(address, data, cycle);
+    if (trace && write)
+      $display("trace %0d write %04x %08x", cycle, address, data);
+    waited = 0;
+    while (!csr_ack && waited < 2000) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!csr_ack) begin
+      fail($sformatf("no csr_ack for %s of %04x", write ? "write" : "read", address));
+      read_data = 0;
+    end else begin
+      read_data = csr_rdata;
+    end
+    csr_acknowledged = 1'b1;
+    last_ack_cycle = cycle;
+    if (trace)
+      $display("trace %0d ack %04x after %0d cycles", cycle, address, waited);
+    if (write)
+      model.write_end(address, cycle);
+    if (hold < 0)
+      hold = csr_hold_random ? $urandom_range(12, 0) : 0;
+    repeat (hold) begin
+      @(posedge reg_clk);
+      if (!csr_ack && !csr_reset_seen)
+        fail("csr_ack fell while csr_req was held");
+    end
+    csr_req <= 1'b0;
+    csr_write <= $urandom_range(1, 0);
+    csr_addr <= $urandom;
+    csr_wdata <= $urandom;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (csr_ack && waited < 100);
+    if (csr_ack)
+      fail("csr_ack did not fall after csr_req");
+  endtask
+
+  task automatic csr_write_register(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    csr_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic csr_read_register(bit [15:0] address, output bit [31:0] data);
+    csr_access(1'b0, address, 32'h0, data);
+  endtask
+
+  // Reads a register and compares it with the model
+  task automatic check_register(bit [15:0] address, string name = "");
+    bit [31:0] value;
+    longint low;
+    longint high;
+    csr_read_register(address, value);
+    if (!model.expected_read(address, last_request_cycle, last_ack_cycle, low, high))
+      return;
+    if (longint'(value) < low || longint'(value) > high) begin
+      if (low == high)
+        fail($sformatf("register %04x %s reads %08x, expected %08x", address, name, value, low));
+      else
+        fail($sformatf("register %04x %s reads %0d, expected %0d to %0d", address, name, value, low, high));
+    end
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] expected, string name = "");
+    bit [31:0] value;
+    csr_read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("register %04x %s reads %08x, expected %08x", address, name, value, expected));
+  endtask
+
+  task automatic check_output_registers(int o);
+    string names[11] = '{"PENDING_SOURCE", "PENDING_OFFSET", "CUTOVER", "WAIT_LIMIT", "CURRENT_SOURCE",
+                         "CURRENT_OFFSET", "SEQUENCE_OFFSET", "CUTOVERS", "MISSES", "OVERRUN_DROPS",
+                         "MALFORMED_DROPS"};
+    for (int k = 0; k < 11; k++)
+      check_register(output_address(o, 4 * k), $sformatf("%s of output %0d", names[k], o));
+  endtask
+
+  task automatic check_spine_counters();
+    check_register(INGRESS_PACKETS, "INGRESS_PACKETS");
+    check_register(INGRESS_FRAME_STARTS, "INGRESS_FRAME_STARTS");
+    check_register(EGRESS_PACKETS, "EGRESS_PACKETS");
+  endtask
+
+  task automatic set_pending(int o, int flow, bit enable, bit [31:0] offset);
+    csr_write_register(output_address(o, PENDING_OFFSET), offset);
+    csr_write_register(output_address(o, PENDING_SOURCE), {23'd0, enable, flow[7:0]});
+  endtask
+
+  // ------------------------------------------------------------------ resets
+
+  task automatic main_reset(int cycles = 16);
+    @(negedge clk);
+    rst_n = 1'b0;
+    csr_reset_seen = 1'b1;
+    model.reset(cycle);
+    abort_ingress();
+    egress_packet = null;
+    egress_skip = 1'b0;
+    slice_start = '{-1, -1, -1, -1};
+    port_start = '{-1, -1, -1, -1, -1, -1, -1, -1};
+    wait_cycles(cycles);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset(int cycles = 8);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    csr_reset_seen = 1'b1;
+    repeat (cycles) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------ traffic helpers
+
+  // Waits until every stored packet has left and the egress has been idle for a while
+  task automatic drain(int limit = 20000);
+    int quiet;
+    int waited;
+    feed_enable = 1'b0;
+    wait_ingress_idle();
+    ready_mode = READY_HIGH;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 200 && waited < limit) begin
+      bit busy;
+      @(posedge clk);
+      waited++;
+      busy = egress_packet != null || out_valid;
+      for (int o = 0; o < OUTPUTS; o++)
+        if (model.outstanding(o) > 0)
+          busy = 1'b1;
+      quiet = busy ? 0 : quiet + 1;
+    end
+    if (quiet < 200)
+      for (int o = 0; o < OUTPUTS; o++)
+        if (model.outstanding(o) > 0)
+          fail($sformatf("output %0d still holds %0d stored packets after the drain", o, model.outstanding(o)));
+    model.settle();
+  endtask
+
+  task automatic wait_until_current(int o, int flow, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(model.outputs[o].current_valid && model.outputs[o].current_flow == flow) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("output %0d did not cut over to flow %0d within %0d cycles", o, flow, limit));
+  endtask
+
+  task automatic wait_cutovers(int o, int count, int limit);
+    int waited;
+    waited = 0;
+    while (model.outputs[o].cutovers < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.outputs[o].cutovers < count)
+      fail($sformatf("output %0d made %0d cutovers, expected %0d within %0d cycles", o,
+                     model.outputs[o].cutovers, count, limit));
+  endtask
+
+  function automatic talc_source new_source(int flow, int frame_packets, int words_min, int words_max,
+                                            bit [15:0] sequence_number = 0, bit [31:0] timestamp = 0, int step = 1500);
+    talc_source s;
+    s = new(flow, frame_packets, words_min, words_max, sequence_number, timestamp, step);
+    return s;
+  endfunction
+
+  // Sends packets of several sources in turn
+  task automatic send_round(talc_source sources[$], int rounds, int idle = 0);
+    for (int r = 0; r < rounds; r++)
+      foreach (sources[i])
+        send(sources[i].next(model), idle);
+  endtask
+
+  task automatic send_frames(talc_source source, int frames, int idle = 0);
+    for (int f = 0; f < frames; f++)
+      for (int k = 0; k < source.frame_packets; k++)
+        send(source.next(model), idle);
+  endtask
+
+  // Sends packets of one source up to and including its next marker
+  task automatic send_to_frame_end(talc_source source, int idle = 0);
+    bit done;
+    done = 1'b0;
+    while (!done) begin
+      done = source.frame_ends_next();
+      send(source.next(model), idle);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ start of a run
+
+  task automatic start_run();
+    bit [31:0] value;
+    model = new(8);
+    reg_rst_n = 1'b0;
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    wait_cycles(4);
+    checks_on = 1'b1;
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    register_reset(8);
+    wait_cycles(10);
+    expect_register(ID, 32'h5441_4C43, "ID");
+    csr_read_register(CONFIG, value);
+    depth = value[7:0];
+    if (value[15:8] != 8'h24 || depth < 4 || depth > 16)
+      fail($sformatf("CONFIG reads %08x", value));
+    model = new(depth);
+    model.reset(cycle);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------ run: workload
+
+  task automatic test_workload();
+    talc_source sources[$];
+    longint ingress_start;
+    longint egress_start;
+    longint ingress_count;
+    longint egress_count;
+    int window;
+    real ingress_gbps;
+    real egress_gbps;
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      sources.push_back(new_source(16 + 9 * o, 10, 24, 88, 16'($urandom), $urandom));
+      set_pending(o, 16 + 9 * o, 1'b1, 32'h0100_0000 * o + 32'd7);
+    end
+    feed = sources;
+    feed_enable = 1'b1;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 16 + 9 * o);
+
+    // prefill behind a closed egress
+    ready_mode = READY_LOW;
+    wait_cycles(3000);
+    ready_mode = READY_HIGH;
+    wait_cycles(64);
+
+    // measurement window, one word per cycle in both directions
+    window = 8192;
+    record_enable = 1'b1;
+    measure = 1'b1;
+    ingress_start = ingress_words;
+    egress_start = egress_words;
+    wait_cycles(window);
+    ingress_count = ingress_words - ingress_start;
+    egress_count = egress_words - egress_start;
+    measure = 1'b0;
+    record_enable = 1'b0;
+
+    drain();
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+
+    ingress_gbps = ingress_count * 128.0 / (window * period_ns);
+    egress_gbps = egress_count * 128.0 / (window * period_ns);
+    $display("FIGURE ingress_gbps %0.2f", ingress_gbps);
+    $display("FIGURE egress_gbps %0.2f", egress_gbps);
+    $display("FIGURE ingress_to_write_cycles %0d", ingress_to_write_max);
+    $display("FIGURE read_to_egress_cycles %0d", read_to_egress_max);
+    $display("window %0d cycles, %0d words in, %0d words out, %0d latency samples", window, ingress_count,
+             egress_count, latency_samples);
+    if (ingress_gbps < 144.0)
+      fail($sformatf("ingress carried %0.2f Gb/s, below 144.0", ingress_gbps));
+    if (egress_gbps < 144.0)
+      fail($sformatf("egress carried %0.2f Gb/s, below 144.0", egress_gbps));
+    if (ingress_to_write_max == 0 || ingress_to_write_max > 8)
+      fail($sformatf("ingress to memory write took %0d cycles, bound 8", ingress_to_write_max));
+    if (latency_samples == 0 || read_to_egress_max > 9)
+      fail($sformatf("memory read to egress took %0d cycles, bound 9", read_to_egress_max));
+  endtask
+
+  // ------------------------------------------------------------------ run: cutover
+
+  // Synchronised sources share their frame timing; B and D carry a timestamp base
+  // of their own, which the pending offset takes out again
+  task automatic test_cutover();
+    talc_source a;
+    talc_source b;
+    talc_source c;
+    talc_source d;
+    talc_source all[$];
+    bit [31:0] base;
+    base = $urandom;
+    a = new_source(32, 6, 12, 30, 16'($urandom), base);
+    b = new_source(33, 6, 12, 30, 16'($urandom), base + 7777);
+    c = new_source(34, 6, 12, 30, 16'hFFF8, 32'hFFFF_F000);
+    d = new_source(35, 6, 12, 30, 16'h0005, 32'h7FFF_F000);
+    all = '{a, b, c, d};
+    csr_hold_random = 1'b1;
+
+    // first cutover after reset; two outputs of one slice and one of another share a source
+    set_pending(0, 32, 1'b1, 32'd100);
+    set_pending(1, 32, 1'b1, 32'd100);
+    set_pending(2, 32, 1'b1, 32'd5000);
+    set_pending(3, 34, 1'b1, 32'd0);
+    send(b.next(model));
+    send(b.next(model));
+    send_round(all, 14);
+    wait_ingress_idle();
+    for (int o = 0; o < 3; o++)
+      wait_until_current(o, 32);
+    wait_until_current(3, 34);
+    wait_cycles(300);
+    for (int o = 0; o < 4; o++)
+      check_output_registers(o);
+
+    // pending source leading
+    set_pending(0, 33, 1'b1, 32'd100 - 32'd7777);
+    csr_write_register(output_address(0, CUTOVER), 32'h1);
+    check_register(output_address(0, CUTOVER), "CUTOVER armed");
+    send_round(all, 18);
+    wait_ingress_idle();
+    wait_until_current(0, 33, 4000);
+    wait_cycles(300);
+    check_output_registers(0);
+
+    // pending source lagging, and the same flow on both sides of output 1
+    set_pending(0, 32, 1'b1, 32'd100);
+    csr_write_register(output_address(0, CUTOVER), 32'h1);
+    csr_write_register(output_address(1, CUTOVER), 32'h1);
+
+    // sequence and timestamp wrap across the cutover of output 3
+    set_pending(3, 35, 1'b1, 32'h8000_0000);
+    csr_write_register(output_address(3, CUTOVER), 32'h1);
+    send_round(all, 24);
+    wait_ingress_idle();
+    wait_until_current(0, 32, 4000);
+    wait_cutovers(1, 2, 4000);
+    wait_until_current(3, 35, 4000);
+    drain();
+    for (int o = 0; o < 4; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: gap
+
+  // A sender with a vertical blanking gap longer than the wait limit
+  task automatic test_gap();
+    talc_source a;
+    talc_source b;
+    bit [31:0] base;
+    base = $urandom;
+    a = new_source(48, 4, 16, 40, 16'($urandom), base);
+    b = new_source(49, 4, 16, 40, 16'($urandom), base);
+
+    set_pending(4, 48, 1'b1, 32'd0);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    wait_until_current(4, 48);
+    wait_cycles(200);
+
+    csr_write_register(output_address(4, WAIT_LIMIT), 32'd1200);
+    set_pending(4, 49, 1'b1, 32'd0);
+    send_to_frame_end(b);
+    send_frames(b, 1);
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(100);
+    csr_write_register(output_address(4, CUTOVER), 32'h1);
+
+    // frames with the pending source one packet behind, each followed by a long gap
+    for (int f = 0; f < 3; f++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(a.next(model));
+        send(b.next(model));
+      end
+      wait_ingress_idle();
+      wait_cycles(3000);
+    end
+    wait_until_current(4, 49, 100);
+    check_output_registers(4);
+
+    // the wait limit alone ends a search: no other source, little traffic
+    csr_write_register(output_address(4, WAIT_LIMIT), 32'd300);
+    set_pending(4, 50, 1'b1, 32'd0);
+    csr_write_register(output_address(4, CUTOVER), 32'h1);
+    for (int f = 0; f < 3; f++) begin
+      send_frames(b, 1, 40);
+      wait_ingress_idle();
+      wait_cycles(1500);
+    end
+    drain();
+    check_output_registers(4);
+    if (model.outputs[4].misses.low != 2)
+      fail($sformatf("output 4 counted %0d misses, expected 2", model.outputs[4].misses.low));
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: nomatch
+
+  // A pending source that never matches must cost the current output no packet
+  task automatic test_nomatch();
+    talc_source a;
+    a = new_source(64, 12, 40, 40, 16'($urandom), $urandom);
+
+    set_pending(5, 64, 1'b1, 32'd55);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    wait_until_current(5, 64);
+    wait_cycles(200);
+
+    // dead source
+    csr_write_register(output_address(5, WAIT_LIMIT), 32'd5000);
+    set_pending(5, 65, 1'b1, 32'd55);
+    csr_write_register(output_address(5, CUTOVER), 32'h1);
+    send_frames(a, 4);
+    wait_ingress_idle();
+    wait_cycles(600);
+    check_output_registers(5);
+    if (model.outputs[5].misses.low != 4 || model.outputs[5].misses.high != 4)
+      fail($sformatf("output 5 miss count %0d to %0d, expected 4", model.outputs[5].misses.low,
+                     model.outputs[5].misses.high));
+
+    // the current flow itself, with a wrong offset
+    set_pending(5, 64, 1'b1, 32'd55 + 32'd777);
+    csr_write_register(output_address(5, CUTOVER), 32'h1);
+    send_frames(a, 3);
+    wait_ingress_idle();
+    wait_cycles(600);
+    csr_write_register(output_address(5, CUTOVER), 32'h0);
+    drain();
+    check_output_registers(5);
+    expect_register(output_address(5, OVERRUN_DROPS), 32'd0, "OVERRUN_DROPS of output 5");
+    expect_register(output_address(5, MISSES), 32'd7, "MISSES of output 5");
+    expect_register(output_address(5, CUTOVERS), 32'd1, "CUTOVERS of output 5");
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: forced
+
+  task automatic test_forced();
+    talc_source a;
+    talc_source b;
+    talc_source c;
+    talc_source pair[$];
+    a = new_source(80, 5, 10, 30, 16'($urandom), $urandom);
+    b = new_source(81, 3, 10, 30, 16'($urandom), $urandom);
+    c = new_source(82, 4, 10, 30, 16'($urandom), $urandom);
+
+    set_pending(6, 80, 1'b1, 32'd9);
+    set_pending(7, 80, 1'b1, 32'd9);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    wait_until_current(6, 80);
+    wait_until_current(7, 80);
+
+    // frame starts stored before the arm are not taken
+    set_pending(6, 81, 1'b1, 32'd12345);
+    send_frames(b, 2);
+    wait_ingress_idle();
+    wait_cycles(200);
+    csr_write_register(output_address(6, CUTOVER), 32'h3);
+    check_register(output_address(6, CUTOVER), "CUTOVER forced");
+    pair = '{a, b};
+    send_round(pair, 8);
+    wait_ingress_idle();
+    wait_until_current(6, 81, 3000);
+    wait_cycles(200);
+    check_output_registers(6);
+
+    // current source stops in mid-frame
+    send(b.next(model));
+    set_pending(6, 82, 1'b1, 32'd777);
+    set_pending(7, 82, 1'b1, 32'd0);
+    wait_ingress_idle();
+    wait_cycles(200);
+    csr_write_register(output_address(6, CUTOVER), 32'h3);
+    csr_write_register(output_address(7, CUTOVER), 32'h3);
+    send_frames(c, 3);
+    wait_ingress_idle();
+    wait_until_current(6, 82, 3000);
+    wait_until_current(7, 82, 3000);
+    drain();
+    check_output_registers(6);
+    check_output_registers(7);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: race
+
+  // The pending source leads by a whole descriptor queue, so the matching frame start is
+  // the oldest one and the next pending packet retires it while the search runs
+  task automatic test_race();
+    talc_source a;
+    talc_source b;
+    talc_source c;
+    bit [31:0] base;
+    int b_words;
+    base = $urandom;
+    b_words = 384 / depth;
+    if (b_words > 48)
+      b_words = 48;
+    a = new_source(96, 2, 8, 8, 16'($urandom), base);
+    b = new_source(97, depth, b_words, b_words, 16'($urandom), base);
+    c = new_source(98, 2, 4, 8, 16'($urandom), base);
+
+    for (int o = 0; o < 6; o++)
+      set_pending(o, 96, 1'b1, 32'd3);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    for (int o = 0; o < 6; o++)
+      wait_until_current(o, 96);
+    for (int o = 0; o < 6; o++) begin
+      set_pending(o, 97, 1'b1, 32'd3);
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'd2000);
+    end
+
+    // B is spaced out except for the packet that races the search
+    send_to_frame_end(b, 300);
+    send_frames(b, 1, 300);
+    wait_ingress_idle();
+    for (int f = 0; f < 6; f++) begin
+      int gaps[6] = '{0, 2, 4, 8, 12, 20};
+      wait_cycles(100);
+      csr_write_register(output_address(f, CUTOVER), 32'h1);
+      send(a.next(model));
+      send_to_frame_end(b, 300);
+      send(a.next(model));
+      send(b.next(model), gaps[f]);
+      wait_ingress_idle();
+      wait_cycles(2600);
+    end
+    for (int o = 0; o < 6; o++)
+      csr_write_register(output_address(o, CUTOVER), 32'h0);
+    drain();
+    for (int o = 0; o < 6; o++)
+      check_output_registers(o);
+
+    // a new pending source while the slot holds the old source's matching frame start
+    base = $urandom;
+    a = new_source(99, 2, 4, 8, 16'($urandom), base);
+    b = new_source(97, depth, b_words, b_words, 16'($urandom), base);
+    c = new_source(98, 2, 4, 8, 16'($urandom), base);
+    set_pending(6, 99, 1'b1, 32'd3);
+    send(a.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_until_current(6, 99);
+    set_pending(6, 97, 1'b1, 32'd3);
+    send(b.next(model));
+    send_frames(b, 2);
+    wait_ingress_idle();
+    wait_cycles(200);
+    set_pending(6, 98, 1'b1, 32'd3);
+    send(c.next(model));
+    wait_ingress_idle();
+    csr_write_register(output_address(6, CUTOVER), 32'h1);
+    send(a.next(model));
+    send(a.next(model));
+    send(c.next(model));
+    send(c.next(model));
+    send(c.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_until_current(6, 98, 3000);
+    drain();
+    check_output_registers(6);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: drops
+
+  task automatic test_drops();
+    talc_source a;
+    talc_source f;
+    talc_packet p;
+    int words;
+    int stored;
+    longint drops_before;
+    a = new_source(112, 1000, 88, 88, 16'($urandom), $urandom);
+    f = new_source(113, 3, 4, 20, 16'($urandom), $urandom);
+
+    set_pending(0, 112, 1'b1, 32'd0);
+    set_pending(1, 113, 1'b1, 32'd0);
+    send(a.next(model));
+    send(a.next(model));
+    send_frames(f, 2);
+    wait_ingress_idle();
+    wait_until_current(0, 112);
+    wait_until_current(1, 113);
+    set_pending(0, 112, 1'b0, 32'd0);
+    set_pending(1, 113, 1'b0, 32'd0);
+    drain();
+
+    // ring overrun behind a closed egress: five packets fit, a sixth only with read-ahead
+    drops_before = model.outputs[0].overruns.low;
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    for (int k = 0; k < 10; k++)
+      send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(100);
+    drain();
+    check_output_registers(0);
+    stored = 10 - int'(model.outputs[0].overruns.low - drops_before);
+    if (stored < 5 || stored > 6)
+      fail($sformatf("%0d of ten 88-word packets were stored behind a closed egress", stored));
+
+    // full descriptor queue: DESCRIPTOR_DEPTH packets fit, one more only once the head is posted
+    drops_before = model.outputs[0].overruns.low;
+    words = 480 / (depth + 3);
+    if (words > 40)
+      words = 40;
+    a.words_min = words;
+    a.words_max = words;
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    for (int k = 0; k < depth + 3; k++)
+      send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(100);
+    drain();
+    check_output_registers(0);
+    stored = depth + 3 - int'(model.outputs[0].overruns.low - drops_before);
+    if (stored < depth || stored > depth + 1)
+      fail($sformatf("%0d of %0d packets were stored behind a closed egress, DESCRIPTOR_DEPTH is %0d", stored,
+                     depth + 3, depth));
+
+    // oversized and short packets, one of them a frame start
+    a.words_min = 8;
+    a.words_max = 60;
+    send(a.next(model));
+    p = model.make_packet(112, 129, 16, 1'b1, a.sequence_number, a.timestamp);
+    send(p);
+    p = model.make_packet(112, 200, 5, 1'b0, a.sequence_number, a.timestamp);
+    send(p);
+    send(a.next(model));
+    p = model.make_packet(112, 1, 8, 1'b0, a.sequence_number, a.timestamp);
+    send(p);
+    p = model.make_packet(113, 1, 11, 1'b1, f.sequence_number, f.timestamp);
+    send(p);
+    send(f.next(model));
+    p = model.make_packet(113, 130, 1, 1'b0, f.sequence_number, f.timestamp);
+    send(p);
+    send_frames(f, 1);
+    p = model.make_packet(113, 128, 16, 1'b0, f.sequence_number, f.timestamp);
+    send(p);
+    p = model.make_packet(113, 1, 12, 1'b1, f.sequence_number, f.timestamp);
+    send(p);
+    send(a.next(model));
+    drain();
+    check_output_registers(0);
+    check_output_registers(1);
+    expect_register(output_address(0, MALFORMED_DROPS), 32'd3, "MALFORMED_DROPS of output 0");
+    expect_register(output_address(1, MALFORMED_DROPS), 32'd2, "MALFORMED_DROPS of output 1");
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: backpressure
+
+  task automatic test_backpressure();
+    talc_source sources[$];
+    for (int o = 0; o < OUTPUTS; o++) begin
+      sources.push_back(new_source(128 + o, 1 + o, 1, o < 2 ? 128 : 40, 16'($urandom), $urandom));
+      set_pending(o, 128 + o, 1'b1, $urandom);
+    end
+    feed = sources;
+    feed_enable = 1'b1;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 128 + o);
+    ingress_gaps = 1'b1;
+    ready_mode = READY_LONG;
+    wait_cycles(14000);
+    ready_mode = READY_RANDOM;
+    wait_cycles(2000);
+    drain(40000);
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: bist
+
+  task automatic run_memory_test(bit [31:0] expected_status, bit [31:0] expected_map, bit second_start);
+    bit [31:0] value;
+    longint start_request;
+    longint start_ack;
+    longint previous_request;
+    longint done_ack;
+    int polls;
+    bist_window = 1'b1;
+    resume_seen = 1'b0;
+    bist_ready_fell = 1'b0;
+    csr_write_register(BIST_CONTROL, 32'h1);
+    start_request = last_request_cycle;
+    start_ack = last_ack_cycle;
+    model.bist_hold(start_ack);
+    expect_register(BIST_CONTROL, 32'h1, "BIST_CONTROL while running");
+    expect_register(BIST_STATUS, 32'h0, "BIST_STATUS while running");
+    if (second_start) begin
+      wait_cycles(1000);
+      csr_write_register(BIST_CONTROL, 32'h1);
+    end
+    polls = 0;
+    previous_request = start_ack;
+    value = 0;
+    while (!value[0] && polls < 400) begin
+      previous_request = last_request_cycle;
+      csr_read_register(BIST_STATUS, value);
+      polls++;
+    end
+    done_ack = last_ack_cycle;
+    if (value != expected_status)
+      fail($sformatf("BIST_STATUS reads %08x, expected %08x", value, expected_status));
+    expect_register(BIST_FAIL_MAP, expected_map, "BIST_FAIL_MAP");
+    expect_register(BIST_CONTROL, 32'h0, "BIST_CONTROL after the test");
+    csr_read_register(BIST_CYCLES, value);
+    $display("FIGURE bist_cycles %0d", value);
+    if (value > 20000)
+      fail($sformatf("memory test took %0d cycles, bound 20000", value));
+    if (longint'(value) > done_ack - start_request || longint'(value) < previous_request - start_ack)
+      fail($sformatf("BIST_CYCLES %0d outside the %0d to %0d cycles seen at the port", value,
+                     previous_request - start_ack, done_ack - start_request));
+    wait_cycles(20);
+    if (!resume_seen)
+      fail("in_ready did not rise again after the memory test");
+    bist_window = 1'b0;
+  endtask
+
+  task automatic test_bist();
+    talc_source sources[$];
+    for (int o = 0; o < OUTPUTS; o++) begin
+      sources.push_back(new_source(144 + o, 4, 1, 60, 16'($urandom), $urandom));
+      set_pending(o, 144 + o, 1'b1, 32'd11 * o);
+    end
+    csr_write_register(output_address(3, WAIT_LIMIT), 32'h0012_3456);
+    feed = sources;
+    feed_enable = 1'b1;
+    ingress_gaps = 1'b1;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+    csr_write_register(output_address(2, PENDING_SOURCE), 32'h100 | 146);
+    csr_write_register(output_address(2, CUTOVER), 32'h1);
+
+    // clean test during traffic, with a second start write that must be ignored; traffic
+    // stops once the datapath is held, so that the cleared state can be read
+    wait_cycles($urandom_range(300, 0));
+    fork
+      begin
+        wait (bist_ready_fell);
+        feed_enable = 1'b0;
+      end
+      run_memory_test(32'h3, 32'h0, 1'b1);
+    join
+    for (int o = 0; o < OUTPUTS; o++) begin
+      bit [31:0] value;
+      csr_read_register(output_address(o, CURRENT_SOURCE), value);
+      if (value[8] || value[31:9] != 0)
+        fail($sformatf("CURRENT_SOURCE of output %0d reads %08x after a memory test", o, value));
+      expect_register(output_address(o, CUTOVER), 32'h0, $sformatf("CUTOVER of output %0d", o));
+    end
+    check_output_registers(2);
+    check_output_registers(3);
+    feed_enable = 1'b1;
+
+    // first cutover after a memory test
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+
+    // stuck bits, with the egress closed for a while
+    fault_slice = 2;
+    fault_memory = 5;
+    fault_bit = 77;
+    fault_value = 1'b1;
+    fault_enable = 1'b1;
+    ready_mode = READY_RANDOM;
+    run_memory_test(32'h1, 32'h1 << 21, 1'b0);
+    fault_enable = 1'b0;
+    ready_mode = READY_HIGH;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+    fault_slice = 3;
+    fault_memory = 0;
+    fault_bit = 0;
+    fault_value = 1'b0;
+    fault_enable = 1'b1;
+    run_memory_test(32'h1, 32'h1 << 24, 1'b0);
+    fault_enable = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+    drain();
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: reset_main
+
+  bit [31:0] reset_read_value;
+
+  task automatic check_reset_values();
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+    expect_register(BIST_CONTROL, 32'h0, "BIST_CONTROL after reset");
+    expect_register(BIST_STATUS, 32'h0, "BIST_STATUS after reset");
+    expect_register(BIST_FAIL_MAP, 32'h0, "BIST_FAIL_MAP after reset");
+    expect_register(BIST_CYCLES, 32'h0, "BIST_CYCLES after reset");
+  endtask
+
+  // Main reset at a chosen register-clock cycle of an access
+  task automatic reset_during_access(bit write, bit [15:0] address, bit [31:0] data, int delay,
+                                     output bit acknowledged_before);
+    acknowledged_before = 1'b0;
+    fork
+      csr_access(write, address, data, reset_read_value);
+      begin
+        @(posedge reg_clk);
+        repeat (delay) @(posedge reg_clk);
+        #0.3;
+        acknowledged_before = csr_acknowledged || csr_ack;
+        if (trace)
+          $display("trace %0d reset at access cycle %0d, csr_ack %0d, csr_req %0d", cycle, delay, csr_ack, csr_req);
+        main_reset(16);
+      end
+    join
+  endtask
+
+  task automatic test_reset_main();
+    talc_source sources[$];
+    bit acknowledged;
+    bit [31:0] value;
+    for (int o = 0; o < 4; o++) begin
+      sources.push_back(new_source(160 + o, 3, 1, 64, 16'($urandom), $urandom));
+      set_pending(o, 160 + o, 1'b1, 32'd1);
+    end
+    feed = sources;
+    feed_enable = 1'b1;
+    for (int o = 0; o < 4; o++)
+      wait_until_current(o, 160 + o);
+    wait_cycles($urandom_range(200, 20));
+
+    // main reset alone in mid-traffic, at its minimum length, then an access at once
+    while (!packet_open)
+      @(posedge clk);
+    ingress_junk = 1'b1;
+    fork
+      main_reset(16);
+      begin
+        @(posedge rst_n);
+        ingress_junk = 1'b0;
+      end
+    join
+    feed_enable = 1'b0;
+    csr_write_register(output_address(0, PENDING_OFFSET), 32'hCAFE_0001);
+    expect_register(output_address(0, PENDING_OFFSET), 32'hCAFE_0001, "PENDING_OFFSET after the first access");
+    csr_write_register(output_address(0, PENDING_OFFSET), 32'h0);
+    check_reset_values();
+
+    // first cutover after reset
+    for (int o = 0; o < 4; o++)
+      set_pending(o, 160 + o, 1'b1, 32'd2);
+    feed_enable = 1'b1;
+    for (int o = 0; o < 4; o++)
+      wait_until_current(o, 160 + o);
+    feed_enable = 1'b0;
+    drain();
+
+    // main reset in each register-clock cycle of a write and of a read
+    for (int k = 0; k < 16; k++) begin
+      reset_during_access(1'b1, output_address(1, PENDING_OFFSET), 32'h1000 + k, k, acknowledged);
+      expect_register(output_address(1, PENDING_OFFSET), acknowledged ? 32'h0 : 32'h1000 + k,
+                      $sformatf("PENDING_OFFSET after a reset at access cycle %0d", k));
+      model.reset(cycle);
+    end
+    csr_write_register(output_address(1, PENDING_OFFSET), 32'h0);
+    for (int k = 0; k < 16; k += 2) begin
+      reset_during_access(1'b0, ID, 32'h0, k, acknowledged);
+      if (reset_read_value != 32'h5441_4C43)
+        fail($sformatf("ID read across a reset at access cycle %0d returned %08x", k, reset_read_value));
+    end
+
+    // request held high after the acknowledge across a main reset
+    fork
+      csr_access(1'b1, output_address(2, PENDING_SOURCE), 32'h1AB, value, 80);
+      begin
+        @(posedge csr_ack);
+        repeat (5) @(posedge reg_clk);
+        main_reset(16);
+      end
+    join
+    model.reset(cycle);
+    expect_register(output_address(2, PENDING_SOURCE), 32'h0, "PENDING_SOURCE after a held request");
+    bist_window = 1'b1;
+    fork
+      csr_access(1'b1, BIST_CONTROL, 32'h1, value, 80);
+      begin
+        @(posedge csr_ack);
+        repeat (3) @(posedge reg_clk);
+        main_reset(16);
+        wait_cycles(12);
+        bist_window = 1'b0;
+      end
+    join
+    model.reset(cycle);
+    wait_cycles(7000);
+    expect_register(BIST_STATUS, 32'h0, "BIST_STATUS after a held start request");
+    expect_register(BIST_CONTROL, 32'h0, "BIST_CONTROL after a held start request");
+    check_reset_values();
+  endtask
+
+  // ------------------------------------------------------------------ run: reset_register
+
+  task automatic raw_request(bit write, bit [15:0] address, bit [31:0] data);
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+  endtask
+
+  task automatic watch_no_ack(int cycles, string what);
+    repeat (cycles) begin
+      @(posedge reg_clk);
+      if (csr_ack)
+        fail($sformatf("csr_ack rose %s", what));
+    end
+  endtask
+
+  task automatic test_reset_register();
+    talc_source sources[$];
+    bit [31:0] value;
+    bit [31:0] reference;
+    for (int o = 0; o < 4; o++) begin
+      sources.push_back(new_source(176 + o, 4, 1, 48, 16'($urandom), $urandom));
+      set_pending(o, 176 + o, 1'b1, 32'd5);
+    end
+    feed = sources;
+    feed_enable = 1'b1;
+    for (int o = 0; o < 4; o++)
+      wait_until_current(o, 176 + o);
+
+    // register reset alone in mid-traffic: the datapath goes on
+    wait_cycles($urandom_range(100, 10));
+    register_reset(8);
+    csr_write_register(output_address(3, PENDING_OFFSET), 32'hBEEF_0000);
+    expect_register(output_address(3, PENDING_OFFSET), 32'hBEEF_0000, "PENDING_OFFSET after the first access");
+    for (int o = 0; o < 4; o++)
+      check_register(output_address(o, PENDING_SOURCE), "PENDING_SOURCE after a register reset");
+    reference = 32'hBEEF_0000;
+
+    // request raised in each cycle of a register reset and dropped before its end
+    for (int k = 0; k < 8; k++) begin
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      repeat (k) @(posedge reg_clk);
+      raw_request(1'b1, output_address(3, PENDING_OFFSET), 32'h2000 + k);
+      repeat (8 - k) @(posedge reg_clk);
+      csr_req <= 1'b0;
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      watch_no_ack(40, "for a request dropped inside a register reset");
+      expect_register(output_address(3, PENDING_OFFSET), reference,
+                      $sformatf("PENDING_OFFSET after a request in register reset cycle %0d", k));
+    end
+
+    // request raised during the reset and still high after it: performed once, then acknowledged
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    raw_request(1'b1, output_address(3, PENDING_OFFSET), 32'h3000);
+    model.write_begin(output_address(3, PENDING_OFFSET), 32'h3000, cycle);
+    repeat (5) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      while (!csr_ack && waited < 200) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (!csr_ack)
+        fail("a request held through a register reset was not acknowledged");
+      model.write_end(output_address(3, PENDING_OFFSET), cycle);
+      csr_req <= 1'b0;
+      while (csr_ack)
+        @(posedge reg_clk);
+    end
+    expect_register(output_address(3, PENDING_OFFSET), 32'h3000, "PENDING_OFFSET after a held request");
+    reference = 32'h3000;
+
+    // register reset in each cycle of an access: never acknowledged, done at most once
+    for (int k = 0; k < 24; k++) begin
+      @(posedge reg_clk);
+      raw_request(1'b1, output_address(3, PENDING_OFFSET), 32'h4000 + k);
+      repeat (k + 1) @(posedge reg_clk);
+      if (csr_ack) begin
+        csr_req <= 1'b0;
+        while (csr_ack)
+          @(posedge reg_clk);
+        reference = 32'h4000 + k;
+        continue;
+      end
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      @(posedge reg_clk);
+      csr_req <= 1'b0;
+      repeat (7) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      watch_no_ack(40, "after a register reset inside an access");
+      csr_read_register(output_address(3, PENDING_OFFSET), value);
+      if (value != reference && value != 32'h4000 + k)
+        fail($sformatf("PENDING_OFFSET reads %08x after a register reset at access cycle %0d", value, k));
+      reference = value;
+    end
+    model.outputs[3].pending_offset = reference;
+
+    // both resets together, in either order
+    for (int order = 0; order < 3; order++) begin
+      ingress_junk = 1'b0;
+      fork
+        begin
+          if (order == 2)
+            #5.3;
+          main_reset(16);
+        end
+        begin
+          if (order == 1)
+            #3.1;
+          register_reset(8);
+        end
+      join
+      csr_write_register(output_address(0, WAIT_LIMIT), 32'h0000_0123 + order);
+      expect_register(output_address(0, WAIT_LIMIT), 32'h0000_0123 + order, "WAIT_LIMIT after both resets");
+      for (int o = 0; o < 4; o++)
+        set_pending(o, 176 + o, 1'b1, 32'd6);
+      feed_enable = 1'b1;
+      for (int o = 0; o < 4; o++)
+        wait_until_current(o, 176 + o);
+    end
+    drain();
+    for (int o = 0; o < 4; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // ------------------------------------------------------------------ run: registers
+
+  // Decoding, read-only registers and the cases where requests meet
+  task automatic test_registers();
+    talc_source a;
+    talc_source b;
+    talc_source c;
+    bit [15:0] unmapped[10] = '{16'h0008, 16'h002C, 16'h0FFC, 16'h102C, 16'h107C, 16'h1080, 16'h4FFC, 16'h10C0,
+                                16'h5000, 16'hFFFC};
+    a = new_source(192, 4, 8, 24, 16'($urandom), $urandom);
+    b = new_source(193, 4, 8, 24, 16'($urandom), $urandom);
+    csr_hold_random = 1'b1;
+
+    csr_write_register(ID, 32'h0);
+    csr_write_register(CONFIG, 32'h0);
+    csr_write_register(BIST_STATUS, 32'h3);
+    csr_write_register(BIST_CONTROL, 32'h0);
+    expect_register(ID + 16'h1, 32'h5441_4C43, "ID with low address bits set");
+    check_register(CONFIG + 16'h3, "CONFIG with low address bits set");
+    expect_register(BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+
+    // every output register, with walking values and read-only writes ignored
+    for (int o = 0; o < OUTPUTS; o++) begin
+      csr_write_register(output_address(o, PENDING_SOURCE), 32'hFFFF_FE00 | (o * 37));
+      csr_write_register(output_address(o, PENDING_OFFSET), 32'h8000_0001 << o);
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'hFF00_0000 | (32'h1 << (3 * o)));
+      csr_write_register(output_address(o, CUTOVER), 32'hFFFF_FFFE);
+      for (int k = 4; k < 11; k++)
+        csr_write_register(output_address(o, 4 * k), 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[i]) begin
+      csr_write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, "an unmapped address");
+    end
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      csr_write_register(output_address(o, CUTOVER), 32'h0);
+      csr_write_register(output_address(o, PENDING_SOURCE), 32'h0);
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'h0000_FFFF);
+    end
+
+    // a write of PENDING_SOURCE while armed keeps the arm, and CUTOVER reads back
+    set_pending(1, 192, 1'b1, 32'd0);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    wait_until_current(1, 192);
+    csr_write_register(output_address(1, CUTOVER), 32'h1);
+    set_pending(1, 193, 1'b1, 32'd0);
+    check_register(output_address(1, CUTOVER), "CUTOVER after a pending source write");
+
+    // disarm during a search abandons it without a miss
+    csr_write_register(output_address(1, WAIT_LIMIT), 32'd50000);
+    set_pending(1, 194, 1'b1, 32'd0);
+    send_frames(a, 1);
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(300);
+    check_register(output_address(1, CUTOVER), "CUTOVER during a search");
+    csr_write_register(output_address(1, CUTOVER), 32'h0);
+    wait_cycles(300);
+    check_output_registers(1);
+
+    // a pending source write during a search abandons it too
+    csr_write_register(output_address(1, CUTOVER), 32'h1);
+    send_frames(a, 1);
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(300);
+    set_pending(1, 194, 1'b1, 32'd0);
+    wait_cycles(300);
+    check_output_registers(1);
+
+    // force written during a search takes effect at once
+    set_pending(1, 193, 1'b1, 32'd0);
+    send_frames(a, 1);
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(300);
+    check_register(output_address(1, CUTOVER), "CUTOVER during a search");
+    csr_write_register(output_address(1, CUTOVER), 32'h3);
+    send_frames(b, 2);
+    send_frames(a, 1);
+    wait_ingress_idle();
+    wait_until_current(1, 193, 3000);
+    wait_cycles(300);
+
+    // a pending offset written during a search: the target keeps the old one, the cutover takes the new
+    send_to_frame_end(b);
+    c = new_source(195, 4, 8, 24, 16'($urandom), b.timestamp - 32'd500);
+    c.position = 0;
+    set_pending(1, 195, 1'b1, 32'd500);
+    wait_ingress_idle();
+    wait_cycles(100);
+    csr_write_register(output_address(1, CUTOVER), 32'h1);
+    send_frames(b, 1);
+    send(b.next(model));
+    wait_ingress_idle();
+    wait_cycles(300);
+    csr_write_register(output_address(1, PENDING_OFFSET), 32'd777);
+    check_register(output_address(1, CUTOVER), "CUTOVER during a search");
+    send_frames(c, 1);
+    send(c.next(model));
+    send_frames(b, 1);
+    wait_ingress_idle();
+    wait_until_current(1, 195, 3000);
+    drain();
+    check_output_registers(1);
+    expect_register(output_address(1, CURRENT_OFFSET), 32'd777, "CURRENT_OFFSET of output 1");
+    check_spine_counters();
+  endtask
+
+  initial begin
+    start_run();
+    $display("run %s, DESCRIPTOR_DEPTH %0d, clk period %0.3f ns", test_name, depth, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "cutover": test_cutover();
+      "gap": test_gap();
+      "nomatch": test_nomatch();
+      "forced": test_forced();
+      "race": test_race();
+      "drops": test_drops();
+      "backpressure": test_backpressure();
+      "bist": test_bist();
+      "reset_main": test_reset_main();
+      "reset_register": test_reset_register();
+      "registers": test_registers();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
