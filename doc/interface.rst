@@ -277,7 +277,8 @@ This is the normal case: the output has a current source, and ``force`` is 0.
    frame starts match, the oldest is taken.
 5. The search ends without a match when ``WAIT_LIMIT`` cycles have passed
    since it started, or when the current slot has fewer than 128 free words or
-   no free descriptor, whichever comes first. The output then counts a miss,
+   at most one free descriptor, whichever comes first. Both reserves leave room
+   for the packet that arrives while ``T`` is being sent. The output then counts a miss,
    sends the current frame start ``T`` and continues in the current slot. It
    stays armed and searches again at the next frame end.
 

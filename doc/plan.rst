@@ -220,6 +220,40 @@ Latency budgets
 
 The ingress figure counts both the accepting edge and the writing edge.
 
+Sizing
+------
+
+The descriptor depth is the main area lever. The slice was synthesised at four
+depths with the flow's synthesis settings (ORFS, slow corner, the eight macros
+counted as cells), on the RTL of the commit that set the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESCRIPTOR_DEPTH``
+     - Cells
+     - Cell area incl. macros (um\ :sup:`2`)
+   * - 4
+     - 31,238
+     - 14,901
+   * - 6
+     - 37,640
+     - 15,686
+   * - 8
+     - 39,997
+     - 15,980
+   * - 16
+     - 57,477
+     - 18,121
+
+The plan's estimate was 23,000 cells a slice. Depth 4 comes nearest and is in
+the range that the requirements accept, so the package sets it. The slice is
+still about 36% over the estimate. The excess is in the descriptor queues,
+the two read lanes with their three-word buffers and the pop schedule, and the
+registers at the slice boundary, all of which the function needs. At depth 4
+the pending slot holds up to three packets while a packet is being stored,
+which is about 11 us of a 3 Gb/s flow with 1,400-byte packets.
+
 Floorplan
 ---------
 

@@ -216,6 +216,7 @@ package talc_model_pkg;
     // search state
     bit marker_seen;
     bit marker_sure;
+    bit marker_open;
     longint marker_early;
     longint marker_late;
     bit abandon_possible;
@@ -260,6 +261,7 @@ package talc_model_pkg;
       idle_since = cycle;
       marker_seen = 0;
       marker_sure = 0;
+      marker_open = 0;
       marker_early = 0;
       marker_late = 0;
       abandon_possible = 0;
@@ -283,7 +285,7 @@ package talc_model_pkg;
 
     // The current slot is judged between two bounds. The full bound holds every packet
     // that may be stored and frees nothing early. The lean bound holds only packets known to
-    // be stored, and lets the design release the head descriptor (posted for the egress) and
+    // be stored, and lets the design release the head packet (committed to sending) and
     // read as far ahead as it can.
     function int world_count(bit lean);
       int count;
@@ -344,7 +346,8 @@ package talc_model_pkg;
       return y.packet.timestamp + current_offset - search_pending_offset;
     endfunction
 
-    // Earliest and latest cycles at which the current slot may have run short of room during a search
+    // Earliest and latest cycles at which the current slot may have run short of room during a
+    // search: fewer than 128 free words or at most one free descriptor
     function void room_times(output longint possible_time, output longint sure_time);
       int count_all;
       int count_sure;
@@ -367,9 +370,9 @@ package talc_model_pkg;
           count_sure++;
           words_sure += e.packet.words;
         end
-        if ((count_all >= depth || words_all > RING_WORDS - MAX_WORDS - 1) && possible_time > e.seen_early)
+        if ((count_all >= depth - 1 || words_all > RING_WORDS - MAX_WORDS - 1) && possible_time > e.seen_early)
           possible_time = e.seen_early;
-        if ((count_sure >= depth || words_sure > RING_WORDS - MAX_WORDS + 1) && sure_time > e.seen_late + COMMIT_MAX + e.packet.words)
+        if ((count_sure >= depth - 1 || words_sure > RING_WORDS - MAX_WORDS + 1) && sure_time > e.seen_late + COMMIT_MAX + e.packet.words)
           sure_time = e.seen_late + COMMIT_MAX + e.packet.words;
       end
     endfunction
@@ -580,6 +583,11 @@ package talc_model_pkg;
     endfunction
 
     function void slot_last(talc_output out, talc_packet p, longint cycle);
+      bit malformed_sure;
+      bit malformed_possible;
+      malformed_sure = 0;
+      malformed_possible = 0;
+
       // pending slot
       foreach (out.pending_list[i]) begin
         talc_entry e;
@@ -587,7 +595,9 @@ package talc_model_pkg;
         if (e.packet != p)
           continue;
         if (p.malformed) begin
-          out.malformed.add(e.status == STORED ? 1 : 0, 1);
+          malformed_possible = 1;
+          if (e.status == STORED)
+            malformed_sure = 1;
           e.status = DROPPED;
           e.discarded = 1;
           e.discard_sure = 1;
@@ -609,7 +619,7 @@ package talc_model_pkg;
         if (e.packet != p || e.complete)
           continue;
 
-        // carried over from the pending slot by a cutover: stored under the pending rules
+        // carried over from the pending slot by a cutover, so stored under the pending rules
         if (!e.judged) begin
           e.complete = 1;
           e.commit_early = cycle + SLOT_MIN;
@@ -617,12 +627,14 @@ package talc_model_pkg;
           break;
         end
         if (p.malformed) begin
-          out.malformed.add(1, 1);
+          malformed_sure = 1;
+          malformed_possible = 1;
           e.status = DROPPED;
           out.current_list.delete(i);
           break;
         end
-        fits_low = e.count_low < out.depth && e.used_low + p.words <= RING_WORDS - 1;
+        // the ring check may act up to two words early
+        fits_low = e.count_low < out.depth && e.used_low + p.words <= RING_WORDS - 2;
         fits_high = e.count_high < out.depth && out.world_used(1) + p.words <= RING_WORDS;
         e.complete = 1;
         e.commit_early = cycle + SLOT_MIN;
@@ -643,6 +655,7 @@ package talc_model_pkg;
         end
         break;
       end
+      out.malformed.add(malformed_sure, malformed_possible);
     endfunction
 
     // Replays the recent packets of the pending source into a cleared pending slot,
@@ -698,7 +711,7 @@ package talc_model_pkg;
     endfunction
 
     // Checks a packet that the design starts to send on an output as the next packet
-    // of its current slot; returns an empty string when legal
+    // of its current slot, and returns an empty string when that is legal
     function string check_current(talc_output out, talc_packet p, longint cycle);
       talc_entry y;
       int index;
@@ -911,7 +924,7 @@ package talc_model_pkg;
       rebuild_pending(out, swap_early, swap_late);
     endfunction
 
-    // The design starts a packet on an output; returns the packet or null with last_error set
+    // The design starts a packet on an output. Returns the packet, or null with last_error set.
     function talc_packet egress_start(int port, bit [127:0] first_word, longint cycle);
       talc_packet p;
       talc_output out;
@@ -954,7 +967,8 @@ package talc_model_pkg;
         out.marker_seen = 1;
         out.marker_sure = early > out.arm_late;
         out.marker_early = early;
-        out.marker_late = cycle + p.words + 8 * MAX_WORDS;
+        out.marker_late = 64'h3FFF_FFFF_FFFF_FFFF;
+        out.marker_open = 1;
         out.search_pending_offset = out.pending_offset;
       end
       out.last_sequence = p.sequence_number + out.sequence_offset;
@@ -973,6 +987,9 @@ package talc_model_pkg;
       if (last) begin
         egress_events.push_back(cycle);
         out.idle_since = cycle;
+        if (out.marker_open)
+          out.marker_late = cycle;
+        out.marker_open = 0;
       end
     endfunction
 
@@ -1104,11 +1121,7 @@ package talc_model_pkg;
             end
           end
           4'h3: begin low = out.wait_limit; high = low; end
-          // after a memory test the flow field of an invalid source is left open
-          4'h4: begin
-            low = {23'd0, out.current_valid, out.current_valid ? out.current_flow : 8'd0};
-            high = {23'd0, out.current_valid, out.current_flow};
-          end
+          4'h4: begin low = {23'd0, out.current_valid, out.current_flow}; high = low; end
           4'h5: begin low = out.current_offset; high = low; end
           4'h6: begin low = out.sequence_offset; high = low; end
           4'h7: begin low = out.cutovers; high = low; end
@@ -1226,7 +1239,7 @@ package talc_model_pkg;
     endfunction
 
     // Cycle since which an output surely has its next packet ready to post, for the
-    // round-robin check; far in the future when it may have none
+    // round-robin check. Far in the future when it may have none.
     function longint ready_since(int port);
       talc_output out;
       talc_entry y;

@@ -21,12 +21,14 @@ module fakeram_256x128 (
   end
 
   function automatic bit faulty();
-    return talc_tb_pkg::fault_enable && talc_tb_pkg::fault_slice == slice_number
-        && talc_tb_pkg::fault_memory == memory_number;
+    if (!talc_tb_pkg::fault_enable || slice_number < 0 || memory_number < 0)
+      return 1'b0;
+    return (talc_tb_pkg::fault_slice == slice_number && talc_tb_pkg::fault_memory == memory_number)
+        || talc_tb_pkg::fault_map[8 * slice_number + memory_number];
   endfunction
 
-  // Write replaces the word. Read data follows a read edge only; after an idle edge
-  // rd_out changes to a value it did not hold, so that stale read data is caught.
+  // A write replaces the word, unlike the kit's model. After an idle edge rd_out changes to
+  // a value that it did not hold, so that a design using stale read data fails.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

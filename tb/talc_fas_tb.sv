@@ -142,7 +142,7 @@ module talc_fas_tb;
     #1;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s did not finish in %0.0f us", test_name, watchdog_us));
-    $finish;
+    $finish(0);
   end
 
   // ------------------------------------------------------------------ ingress driver
@@ -419,6 +419,8 @@ module talc_fas_tb;
   longint release_cycle = 0;
   bit bist_window = 1'b0;
   bit bist_ready_fell = 1'b0;
+  bit fault_pending = 1'b0;
+  int egress_quiet = 0;
   bit resume_seen = 1'b0;
   bit ack_previous = 1'b0;
   bit req_previous = 1'b0;
@@ -468,8 +470,15 @@ module talc_fas_tb;
         fail("in_ready fell inside a packet");
       if (bist_window && in_ready !== 1'b1)
         bist_ready_fell = 1'b1;
+      // a planted fault lives for the memory test only, from when the datapath is empty
+      egress_quiet = out_valid === 1'b1 ? 0 : egress_quiet + 1;
+      if (fault_pending && bist_ready_fell && in_ready !== 1'b1 && egress_quiet > 30) begin
+        fault_pending = 1'b0;
+        fault_enable = 1'b1;
+      end
       if (bist_window && bist_ready_fell && in_ready === 1'b1 && !resume_seen) begin
         resume_seen = 1'b1;
+        fault_enable = 1'b0;
         model.bist_end(cycle);
       end
       if (in_valid && in_ready === 1'b1)
@@ -590,6 +599,8 @@ module talc_fas_tb;
     csr_read_register(address, value);
     if (!model.expected_read(address, last_request_cycle, last_ack_cycle, low, high))
       return;
+    if (trace)
+      $display("trace %0d read %04x %08x, expected %0d to %0d", cycle, address, value, low, high);
     if (longint'(value) < low || longint'(value) > high) begin
       if (low == high)
         fail($sformatf("register %04x %s reads %08x, expected %08x", address, name, value, low));
@@ -760,7 +771,7 @@ module talc_fas_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    $finish(0);
   endtask
 
   // ------------------------------------------------------------------ run: workload
@@ -796,6 +807,9 @@ module talc_fas_tb;
     measure = 1'b1;
     ingress_start = ingress_words;
     egress_start = egress_words;
+    fork
+      check_spine_counters();
+    join_none
     wait_cycles(window);
     ingress_count = ingress_words - ingress_start;
     egress_count = egress_words - egress_start;
@@ -827,8 +841,8 @@ module talc_fas_tb;
 
   // ------------------------------------------------------------------ run: cutover
 
-  // Synchronised sources share their frame timing; B and D carry a timestamp base
-  // of their own, which the pending offset takes out again
+  // Synchronised sources share their frame timing. B and D carry a timestamp base
+  // of their own, which the pending offset takes out again.
   task automatic test_cutover();
     talc_source a;
     talc_source b;
@@ -844,7 +858,7 @@ module talc_fas_tb;
     all = '{a, b, c, d};
     csr_hold_random = 1'b1;
 
-    // first cutover after reset; two outputs of one slice and one of another share a source
+    // first cutover after reset, three outputs on one source
     set_pending(0, 32, 1'b1, 32'd100);
     set_pending(1, 32, 1'b1, 32'd100);
     set_pending(2, 32, 1'b1, 32'd5000);
@@ -927,7 +941,7 @@ module talc_fas_tb;
     wait_until_current(4, 49, 100);
     check_output_registers(4);
 
-    // the wait limit alone ends a search: no other source, little traffic
+    // searches ended by the wait limit alone
     csr_write_register(output_address(4, WAIT_LIMIT), 32'd300);
     set_pending(4, 50, 1'b1, 32'd0);
     csr_write_register(output_address(4, CUTOVER), 32'h1);
@@ -1045,8 +1059,8 @@ module talc_fas_tb;
     int b_words;
     base = $urandom;
     b_words = 384 / depth;
-    if (b_words > 48)
-      b_words = 48;
+    if (b_words > 128)
+      b_words = 128;
     a = new_source(96, 2, 8, 8, 16'($urandom), base);
     b = new_source(97, depth, b_words, b_words, 16'($urandom), base);
     c = new_source(98, 2, 4, 8, 16'($urandom), base);
@@ -1139,7 +1153,7 @@ module talc_fas_tb;
     set_pending(1, 113, 1'b0, 32'd0);
     drain();
 
-    // ring overrun behind a closed egress: five packets fit, a sixth only with read-ahead
+    // ring overrun behind a closed egress
     drops_before = model.outputs[0].overruns.low;
     ready_mode = READY_LOW;
     wait_cycles(100);
@@ -1153,7 +1167,7 @@ module talc_fas_tb;
     if (stored < 5 || stored > 6)
       fail($sformatf("%0d of ten 88-word packets were stored behind a closed egress", stored));
 
-    // full descriptor queue: DESCRIPTOR_DEPTH packets fit, one more only once the head is posted
+    // full descriptor queue
     drops_before = model.outputs[0].overruns.low;
     words = 480 / (depth + 3);
     if (words > 40)
@@ -1196,10 +1210,18 @@ module talc_fas_tb;
     send(p);
     send(a.next(model));
     drain();
+
+    // a malformed packet that both slots of output 1 store counts once
+    set_pending(1, 113, 1'b1, 32'd0);
+    send(f.next(model));
+    p = model.make_packet(113, 140, 16, 1'b0, f.sequence_number, f.timestamp);
+    send(p);
+    send(f.next(model));
+    drain();
     check_output_registers(0);
     check_output_registers(1);
     expect_register(output_address(0, MALFORMED_DROPS), 32'd3, "MALFORMED_DROPS of output 0");
-    expect_register(output_address(1, MALFORMED_DROPS), 32'd2, "MALFORMED_DROPS of output 1");
+    expect_register(output_address(1, MALFORMED_DROPS), 32'd3, "MALFORMED_DROPS of output 1");
     check_spine_counters();
   endtask
 
@@ -1217,6 +1239,13 @@ module talc_fas_tb;
       wait_until_current(o, 128 + o);
     ingress_gaps = 1'b1;
     ready_mode = READY_LONG;
+    fork
+      begin
+        wait_cycles(5000);
+        check_spine_counters();
+        check_output_registers(0);
+      end
+    join_none
     wait_cycles(14000);
     ready_mode = READY_RANDOM;
     wait_cycles(2000);
@@ -1257,6 +1286,8 @@ module talc_fas_tb;
       polls++;
     end
     done_ack = last_ack_cycle;
+    if (!resume_seen)
+      fail("BIST_STATUS shows done before in_ready rose again");
     if (value != expected_status)
       fail($sformatf("BIST_STATUS reads %08x, expected %08x", value, expected_status));
     expect_register(BIST_FAIL_MAP, expected_map, "BIST_FAIL_MAP");
@@ -1268,9 +1299,6 @@ module talc_fas_tb;
     if (longint'(value) > done_ack - start_request || longint'(value) < previous_request - start_ack)
       fail($sformatf("BIST_CYCLES %0d outside the %0d to %0d cycles seen at the port", value,
                      previous_request - start_ack, done_ack - start_request));
-    wait_cycles(20);
-    if (!resume_seen)
-      fail("in_ready did not rise again after the memory test");
     bist_window = 1'b0;
   endtask
 
@@ -1289,8 +1317,8 @@ module talc_fas_tb;
     csr_write_register(output_address(2, PENDING_SOURCE), 32'h100 | 146);
     csr_write_register(output_address(2, CUTOVER), 32'h1);
 
-    // clean test during traffic, with a second start write that must be ignored; traffic
-    // stops once the datapath is held, so that the cleared state can be read
+    // Clean test started during traffic, with a second start write that must be ignored.
+    // Traffic stops once the datapath is held, so that the cleared state can be read.
     wait_cycles($urandom_range(300, 0));
     fork
       begin
@@ -1302,7 +1330,7 @@ module talc_fas_tb;
     for (int o = 0; o < OUTPUTS; o++) begin
       bit [31:0] value;
       csr_read_register(output_address(o, CURRENT_SOURCE), value);
-      if (value[8] || value[31:9] != 0)
+      if (value != 144 + o)
         fail($sformatf("CURRENT_SOURCE of output %0d reads %08x after a memory test", o, value));
       expect_register(output_address(o, CUTOVER), 32'h0, $sformatf("CUTOVER of output %0d", o));
     end
@@ -1319,7 +1347,7 @@ module talc_fas_tb;
     fault_memory = 5;
     fault_bit = 77;
     fault_value = 1'b1;
-    fault_enable = 1'b1;
+    fault_pending = 1'b1;
     ready_mode = READY_RANDOM;
     run_memory_test(32'h1, 32'h1 << 21, 1'b0);
     fault_enable = 1'b0;
@@ -1330,9 +1358,22 @@ module talc_fas_tb;
     fault_memory = 0;
     fault_bit = 0;
     fault_value = 1'b0;
-    fault_enable = 1'b1;
+    fault_pending = 1'b1;
     run_memory_test(32'h1, 32'h1 << 24, 1'b0);
     fault_enable = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+
+    // many memories at once, to read the whole fail map
+    fault_map = $urandom | 32'h8000_0001;
+    fault_slice = 1;
+    fault_memory = 2;
+    fault_bit = $urandom_range(127, 0);
+    fault_value = $urandom_range(1, 0);
+    fault_pending = 1'b1;
+    run_memory_test(32'h1, fault_map | 32'h0000_0400, 1'b0);
+    fault_enable = 1'b0;
+    fault_map = '0;
     for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 144 + o);
     drain();
@@ -1371,6 +1412,18 @@ module talc_fas_tb;
         main_reset(16);
       end
     join
+  endtask
+
+  // An acknowledge that was high when the main reset started rises again while the request is held
+  task automatic expect_ack_again();
+    int waited;
+    waited = 0;
+    while (!csr_ack && waited < 40) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!csr_ack)
+      fail("csr_ack did not rise again after the main reset while csr_req was held");
   endtask
 
   task automatic test_reset_main();
@@ -1434,6 +1487,7 @@ module talc_fas_tb;
         @(posedge csr_ack);
         repeat (5) @(posedge reg_clk);
         main_reset(16);
+        expect_ack_again();
       end
     join
     model.reset(cycle);
@@ -1447,6 +1501,7 @@ module talc_fas_tb;
         main_reset(16);
         wait_cycles(12);
         bist_window = 1'b0;
+        expect_ack_again();
       end
     join
     model.reset(cycle);
@@ -1486,7 +1541,7 @@ module talc_fas_tb;
     for (int o = 0; o < 4; o++)
       wait_until_current(o, 176 + o);
 
-    // register reset alone in mid-traffic: the datapath goes on
+    // register reset alone in mid-traffic
     wait_cycles($urandom_range(100, 10));
     register_reset(8);
     csr_write_register(output_address(3, PENDING_OFFSET), 32'hBEEF_0000);
@@ -1510,7 +1565,7 @@ module talc_fas_tb;
                       $sformatf("PENDING_OFFSET after a request in register reset cycle %0d", k));
     end
 
-    // request raised during the reset and still high after it: performed once, then acknowledged
+    // request held through a register reset
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
     repeat (3) @(posedge reg_clk);
@@ -1536,7 +1591,7 @@ module talc_fas_tb;
     expect_register(output_address(3, PENDING_OFFSET), 32'h3000, "PENDING_OFFSET after a held request");
     reference = 32'h3000;
 
-    // register reset in each cycle of an access: never acknowledged, done at most once
+    // register reset in each cycle of an access
     for (int k = 0; k < 24; k++) begin
       @(posedge reg_clk);
       raw_request(1'b1, output_address(3, PENDING_OFFSET), 32'h4000 + k);
@@ -1613,7 +1668,7 @@ module talc_fas_tb;
     check_register(CONFIG + 16'h3, "CONFIG with low address bits set");
     expect_register(BIST_STATUS, 32'h0, "BIST_STATUS after a write");
 
-    // every output register, with walking values and read-only writes ignored
+    // output registers and read-only writes
     for (int o = 0; o < OUTPUTS; o++) begin
       csr_write_register(output_address(o, PENDING_SOURCE), 32'hFFFF_FE00 | (o * 37));
       csr_write_register(output_address(o, PENDING_OFFSET), 32'h8000_0001 << o);
@@ -1634,7 +1689,7 @@ module talc_fas_tb;
       csr_write_register(output_address(o, WAIT_LIMIT), 32'h0000_FFFF);
     end
 
-    // a write of PENDING_SOURCE while armed keeps the arm, and CUTOVER reads back
+    // pending source written while armed
     set_pending(1, 192, 1'b1, 32'd0);
     send_frames(a, 1);
     wait_ingress_idle();
@@ -1679,7 +1734,7 @@ module talc_fas_tb;
     wait_until_current(1, 193, 3000);
     wait_cycles(300);
 
-    // a pending offset written during a search: the target keeps the old one, the cutover takes the new
+    // pending offset written during a search
     send_to_frame_end(b);
     c = new_source(195, 4, 8, 24, 16'($urandom), b.timestamp - 32'd500);
     c.position = 0;

@@ -15,12 +15,14 @@ package talc_tb_pkg;
   access_t reads[$];
   bit record_enable = 1'b0;
 
-  // Stuck bit planted in one memory, matched by the model against its own path
+  // Stuck bit planted in one memory, matched by the model against its own path, and
+  // optionally in every memory whose bit (8 * slice + memory) is set in fault_map
   bit fault_enable = 1'b0;
   int fault_slice = 0;
   int fault_memory = 0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
+  bit [31:0] fault_map = '0;
 
   // Slice and memory numbers from a hierarchical path such as
   // talc_fas_tb.dut.u_slice2.u_memory5.u_macro

@@ -428,6 +428,7 @@ module talc_slice_slot
   end
 
   // Room left for the current flow during a search
+  // The last descriptor stays free for the packet that arrives while T drains, like the 128-word reserve.
   logic [8:0] free_words;
 
   assign free_words = keep_base - write_pointer;
@@ -436,7 +437,7 @@ module talc_slice_slot
     if (!rst_n) begin
       room_low <= 1'b0;
     end else begin
-      room_low <= (stored_any && (free_words < 9'd128)) || (entry_count == CW'(DEPTH));
+      room_low <= (stored_any && (free_words < 9'd128)) || (entry_count >= CW'(DEPTH - 1));
     end
   end
 

@@ -1,0 +1,232 @@
+Talc-FAS verification
+=====================
+
+The top-level testbench ``talc_fas_tb`` drives ``talc_fas`` only through its
+ports and checks everything that leaves them against a reference model written
+from the interface specification. It never looks inside the design, uses no
+DPI and writes no files, so the same runs serve the RTL and the netlists.
+
+Bench and model
+---------------
+
+The bench is built once by Verilator (``--binary --timing``) with the RTL
+first, then ``model/talc_model_pkg.sv``, ``tb/talc_tb_pkg.sv``,
+``tb/fakeram_256x128.sv`` and ``tb/talc_fas_tb.sv``. Each run is chosen by
+``+test=NAME``, and ``+period_ns`` sets the ``clk`` period (0.888 ns).
+``reg_clk`` runs at 4 ns from its own start offset, so the two clocks keep no
+fixed phase. ``+trace`` prints every packet and register write, which helps
+when a run fails.
+
+The ingress driver sends RTP packets from media sources. A source sends frames
+of packets that share one timestamp and sets the marker on the last packet of
+each frame. Synchronised sources share their frame timing and may carry a
+timestamp base of their own, which the pending offset takes out again. Every
+word carries a tag (packet number and word index), and the first word also
+carries the packet number in its SSRC bytes, so the monitor can name any word
+it sees. While ``in_valid`` is low, ``in_data``, ``in_keep``, ``in_last`` and
+``in_flow`` carry random values.
+
+The egress monitor identifies each packet from its first word and asks the
+model whether that packet may be the next one on its output. It then compares
+every word under ``keep``, the ``keep`` and ``last`` of every word, the
+rewritten sequence number and timestamp, and ``out_port`` over the packet. It
+also checks that ``out_valid`` and the word hold while ``out_ready`` is low,
+and that the slices and the two outputs of a slice are served in round robin
+(a slice or output with a packet ready since well before its rival's last
+grant must not be passed over).
+
+The memory model ``fakeram_256x128`` replaces the kit's model. It writes whole
+words (the kit's ORs them in), gives read data after an edge with ``ce_in``
+high and a changing random value after an edge with ``ce_in`` low, so that
+stale read data shows. It records every access with its time for the latency
+figures, and it can hold one bit of one memory stuck. The memory is chosen by
+the bench and matched against the model's own path (``u_slice<S>`` and
+``u_memory<M>``). A planted fault is switched on once the datapath is held and
+the egress has emptied, and off when ``in_ready`` rises again, so that only the
+memory test sees it.
+
+How the model decides
+^^^^^^^^^^^^^^^^^^^^^
+
+The model keeps, per flow, the frame start state, and per output the two slots,
+the registers, the cutover state and the counters. It sees the ports only, so
+the internal time of an event is known to lie in a window. Where the
+specification leaves a choice to the design, the model accepts every allowed
+outcome and decides which one happened when the egress shows it. The windows
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window
+   * - slot sees the first word of a packet
+     - 1 to 8 cycles after the ingress transfer
+   * - descriptor committed
+     - 1 to 14 cycles after the last word's transfer
+   * - register write takes effect
+     - between ``csr_req`` rising and ``csr_ack`` rising
+   * - words read ahead of the egress
+     - at most 32 words, and the head packet of a slot may already count as
+       sent (committed to sending) however long the egress stalls
+   * - cutover swap
+     - at least 2 cycles before the first word of the matched packet leaves
+
+A packet that reaches the current slot is stored, dropped or left open. It is
+open only when the two bounds disagree: the full bound frees nothing early,
+and the lean bound lets the design release everything that it could have read
+or posted. An open packet is settled when a later packet of the output leaves
+(it was dropped) or when it leaves itself (it was stored). Counters that
+depend on open packets are read as ranges until a drain has settled them.
+
+A search result is accepted when it is possible. A miss is legal once the wait
+limit may have run out or the current slot may have run short of room (fewer
+than 128 free words or at most one free descriptor), and it
+is an error when a matching frame start was surely stored while the search
+surely ran. A match is legal when the packet is a frame start with the target
+timestamp, may have been present in the pending slot during the search, and no
+older match was surely present. A frame start that may have been retired during
+the search is accepted as a match, and the words that follow are then checked
+against that packet. The search target keeps the pending offset that the
+search started with.
+
+Every cutover check has a bound. A stored packet that heads a current slot and
+is not held by a search must leave within 2,600 cycles of ``out_ready`` high,
+a search must end within the same margin after its wait limit or its room
+limit, and an output with no current source must take a stored frame start
+within the same margin. A watchdog ends every run at 150 us of simulated time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Findings and cases
+   * - ``workload``
+     - all eight outputs on their own flows at one word per cycle, slots
+       prefilled behind a closed egress for 3,000 cycles, then an 8,192-cycle
+       window with a backlog. Prints the throughput and latency figures and
+       fails when a bound is missed
+     - R1, first cutover after reset, power activity
+   * - ``cutover``
+     - matched cutovers with the pending source leading and lagging, two
+       outputs of one slice and one of another on one source, the same flow as
+       current and pending, sequence and timestamp wrap across a cutover
+     - R4, two outputs on one source, wraps
+   * - ``gap``
+     - a sender with a 3,000-cycle blanking gap against a 1,200-cycle wait
+       limit, then misses ended by the wait limit alone
+     - R2
+   * - ``nomatch``
+     - a dead pending source, then the current flow with a wrong offset, with
+       back-to-back packets of 40 words. The current output must lose no
+       packet (``OVERRUN_DROPS`` stays 0) and count one miss per frame
+     - R3
+   * - ``forced``
+     - forced cutovers that skip frame starts stored before the arm, and from a
+       current source that stopped in mid-frame, on two outputs
+     - forced cutover
+   * - ``race``
+     - the pending source leads by a whole descriptor queue, and the next
+       pending packet arrives 0 to 20 cycles after the current frame start, so
+       it retires the match while the search runs. Then a new pending source
+       while the slot holds the old source's matching frame start
+     - R9, cutover to the oldest frame start with a packet arriving, change of
+       ``PENDING_SOURCE``
+   * - ``drops``
+     - ring overrun and full descriptor queue behind a closed egress
+       (``DESCRIPTOR_DEPTH`` from ``CONFIG``), packets of 129, 130 and 200
+       words, first words of 8 and 11 bytes, legal packets of 128 words and of
+       one 12-byte word, malformed frame starts, a malformed packet stored by
+       both slots of one output (counted once). Counters are read exactly
+     - drops table
+   * - ``backpressure``
+     - stalls of 200 to 700 cycles and short random stalls with every output
+       loaded, packets of 1 to 128 words, gaps on the ingress
+     - port FIFO, contiguous packets
+   * - ``bist``
+     - a memory test started during traffic, a second start write, stuck-at-1
+       and stuck-at-0 bits in single memories with the egress stalling, then
+       stuck bits in a random set of memories read back as the whole fail
+       map. Done only after ``in_ready`` rises, cleared state (current source
+       invalid with its flow kept, ``arm`` and ``force`` clear) after a test,
+       first cutover after a memory test
+     - R4, memory test rules, ``bist_cycles``
+   * - ``reset_main``
+     - main reset of minimum length in mid-packet with ``in_valid`` held high,
+       an access in the first ``reg_clk`` cycle after it, reset values, a reset
+       in each cycle of a write and of a read, ``csr_req`` held after
+       ``csr_ack`` across a reset for a ``PENDING_SOURCE`` write and for a
+       memory test start (not performed again, ``csr_ack`` rises again after
+       the reset)
+     - R6, resets
+   * - ``reset_register``
+     - register reset of minimum length in mid-traffic, an access right after
+       it, a request raised in each cycle of a register reset, a request held
+       through one, a register reset in each cycle of an access, both resets
+       together in three orders
+     - R5, resets
+   * - ``registers``
+     - unmapped addresses, read-only registers, low address bits, register
+       widths, ``PENDING_SOURCE`` written while armed, disarm and source write
+       during a search, force and ``PENDING_OFFSET`` written during a search
+     - where requests meet
+
+Every run also checks the reset behaviour of the ports (``in_ready``,
+``out_valid`` and ``csr_ack`` low from the first edge of a reset, ``in_ready``
+high by the ninth cycle after ``rst_n`` rises), the register handshake
+(``csr_ack`` rises only with ``csr_req``, holds until it falls, and falls
+after it) and ``in_ready`` falling only between packets. Each run ends with a
+drain and a read of the registers of the outputs that it used, compared with
+the model.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Counted as
+   * - ``ingress_gbps``, ``egress_gbps``
+     - at least 144.0
+     - words transferred in the window times 128 bits, over the window
+   * - ``ingress_to_write_cycles``
+     - at most 8
+     - largest of write edge minus ingress edge plus one, over every word of
+       the window and every slot that stores it
+   * - ``read_to_egress_cycles``
+     - at most 9
+     - largest of egress edge minus the latest read edge of the word, over
+       words that saw ``out_ready`` high from the read to the transfer
+   * - ``bist_cycles``
+     - at most 20,000
+     - ``BIST_CYCLES`` after each test, checked against the start write and the
+       status reads seen at the register port
+
+Limits
+------
+
+The following is not checked, or only loosely:
+
+* The order of packets between outputs is checked for round robin only where
+  a packet was surely ready well before the rival grant (64 cycles).
+* A packet that the design may have read ahead or committed to sending is
+  open, so a slot may hold one packet more than ``DESCRIPTOR_DEPTH`` while its
+  head waits for the egress. The ``drops`` run bounds the stored packets behind
+  a closed egress to ``DESCRIPTOR_DEPTH`` or one more, and the ring to five or
+  six packets of 88 words.
+* A malformed packet is assumed to make room in a pending slot at its first
+  word like any other. No run uses the contents of a pending slot after it
+  received a malformed packet.
+* A write of ``CUTOVER`` in the cycle in which a cutover completes, and a
+  counter read in the cycle of its increment, cannot be timed from the ports.
+* A ``reg_rst_n`` pulse inside an access that the ``clk`` side had already
+  started may or may not leave the write done. Both are accepted, and the
+  access must never be acknowledged.
+* Scan (``test_mode``, ``test_se``, ``test_si``, ``test_so``) is not exercised
+  here. ``test_so`` is not checked.
