@@ -33,29 +33,29 @@ verification plan.
      - serious
      - The search starts when the current slot holds the frame start that
        follows a sent marker packet, and the wait counts from then.
-     - bench run ``cutover``, gapped sender case
+     - bench run ``gap``
    * - R3
      - A pending source that never matches held the current flow for the
        whole wait, so the current ring overran in every frame.
      - serious
      - The wait also ends when the current slot has fewer than 128 free words
        or no free descriptor.
-     - bench run ``cutover``, dead source and wrong offset cases
+     - bench run ``nomatch`` (dead source, and the current flow with a wrong offset)
    * - R4
      - After reset, or after a memory test, an output has no current source,
        so no marker packet is ever sent and the output stays dark.
      - serious
      - An output with no current source takes the pending slot's first stored
        frame start, with a sequence offset of zero.
-     - bench runs ``cutover`` (first after reset) and ``bist`` (first after a
-       test)
+     - bench runs ``workload`` (first after reset) and ``bist`` (first after
+       a test)
    * - R5
      - ``csr_req`` rises during ``reg_rst_n``. The ``clk`` side saw the raw
        pin and performed the access.
      - serious
      - ``csr_*`` is registered on ``reg_clk``, and only the request flop,
        cleared by ``reg_rst_n``, crosses.
-     - bench run ``resets_register``
+     - bench run ``reset_register``
    * - R6
      - The ``clk`` side acknowledges, then ``rst_n`` clears it, and the stale
        acknowledge still raises ``csr_ack``, so the write is lost.
@@ -63,7 +63,7 @@ verification plan.
      - The main reset reaches the ``reg_clk`` side through its own
        synchroniser, ``csr_ack`` cannot rise while it is asserted, and an
        unused acknowledge is discarded, so the access is performed again.
-     - bench run ``resets_main``
+     - bench run ``reset_main``
    * - R7
      - About 2,460 spine flops on ``clk`` in three chains is about 820 a
        chain, against 700.
@@ -85,7 +85,7 @@ verification plan.
      - moderate
      - The matched entry is checked again in the swap cycle, and a discarded
        entry counts as no match.
-     - bench run ``cutover``, retire race case
+     - bench run ``race``
    * - S1
      - A hold sent only to the slice being read lets the next granted slice
        start into the packet in flight. The bank phase also runs on during a
@@ -110,14 +110,14 @@ verification plan.
      - serious
      - A forced cutover waits for neither and takes the pending slot's next
        stored frame start.
-     - bench run ``cutover``, forced case from a stopped source
+     - bench run ``forced`` (source stopped in mid-frame)
    * - S4
      - Changing the pending source left the old source's packets in the slot,
        and the search could match one of them.
      - serious
      - A write of ``PENDING_SOURCE`` clears the slot, and a swap clears the
        new pending slot.
-     - bench run ``pending_change``
+     - bench run ``race`` (change of ``PENDING_SOURCE``)
    * - S5
      - A cutover to the oldest stored frame start while the pending flow's
        next packet is arriving: after the swap, the arriving packet meets
@@ -125,11 +125,11 @@ verification plan.
      - serious
      - At each first word in the pending slot, stored packets within 128
        ring words are discarded and one descriptor is kept free.
-     - bench run ``pending_change``, arrival case
+     - bench run ``race`` (cutover while a pending packet arrives)
    * - S6
      - ``csr_req`` stays high after ``csr_ack`` across a main reset, and the
        ``clk`` side performs the acknowledged write again.
      - serious
      - The request flop clears when ``csr_ack`` rises and stays clear until
        ``csr_req`` and the synchronised acknowledge are both low.
-     - bench run ``resets_main``
+     - bench run ``reset_main``

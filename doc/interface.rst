@@ -212,7 +212,9 @@ In the pending slot, at the first word of each packet, every stored packet
 that starts within the 128 ring words from the new packet's first word is
 discarded, and, if the descriptor queue is then still full, the oldest packet
 is discarded as well. A packet that is being stored therefore always fits, even
-if the slot becomes the current slot during the packet. The pending slot holds
+if the slot becomes the current slot during the packet. A malformed packet
+makes room at its first word like any other, and a dropped packet leaves the
+slot's write position where it was before the packet. The pending slot holds
 the newest packets that fit in the ring less 128 words, at most
 ``DESCRIPTOR_DEPTH - 1`` of them while a packet is being stored.
 

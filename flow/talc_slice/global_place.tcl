@@ -1,0 +1,34 @@
+# Slice global placement and scan stitch
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+
+read_libraries SS {LVT RVT SLVT} fakeram_256x128
+read_db $env(BUILD_DIR)/3_scan.odb
+read_sdc_strict flow/talc_slice/func.sdc
+
+set_placement_rc
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# placement
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# scan stitch
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
+set scan_max_length 700
+set scan_report $env(BUILD_DIR)/scan_chains.rpt
+source flow/common/scan_stitch.tcl
+global_connect
+
+# checks
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+
+# timing at SS with estimated wires
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+write_db $env(BUILD_DIR)/4_global_place.odb

@@ -1,0 +1,44 @@
+# Slice placement: repair, legalization and a first timing figure
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+
+read_libraries SS {LVT RVT SLVT} fakeram_256x128
+read_db $env(BUILD_DIR)/4_global_place.odb
+read_sdc_strict flow/talc_slice/func.sdc
+
+set_placement_rc
+set_routing_layers -signal M2-M5 -clock M4-M5
+estimate_parasitics -placement
+
+# repair
+# The shift enable is a constant in the functional SDC, so repair would leave its net of
+# 5,800 scan flops unbuffered. It is released for the electrical repair only.
+unset_case_analysis [get_ports test_se]
+repair_design
+set_case_analysis 0 [get_ports test_se]
+global_connect
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+
+# timing at SS with estimated wires
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 20 -format end
+puts "violating endpoints: [sta::endpoint_violation_count max]"
+
+# memory paths
+set memories [get_cells -filter "ref_name == fakeram_256x128"]
+report_checks -path_delay max -to [get_pins -of_objects $memories -filter "direction == input"] -group_path_count 3 -format end
+report_checks -path_delay max -from $memories -group_path_count 3 -format end
+report_design_area
+
+write_db $env(BUILD_DIR)/5_place.odb
+write_def $env(BUILD_DIR)/5_place.def
