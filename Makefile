@@ -3,26 +3,28 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 
-.PHONY: ci ci-function ci-slice ci-top signoff bench clean
+.PHONY: ci ci-function-top ci-function-slice ci-slice ci-top clean
 
 include flow/talc_slice/rules.mk
 include flow/talc_fas/rules.mk
 
 # Landing checks: function at both levels, the slice through global placement,
-# and every level's constraints before routing
-ci: ci-function ci-slice ci-top
+# and every level's constraints before routing. They run side by side under make -j.
+ci: ci-function-top ci-function-slice ci-slice ci-top
 
-ci-function:
+ci-function-top:
 	signoff run signoff/talc_fas.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_fas
+
+ci-function-slice:
 	signoff run signoff/talc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_slice
 
 ci-slice: slice-ci
-	signoff run signoff/talc_slice.toml --early $(SLICE_BUILD)/4_global_place.odb -j $(SIGNOFF_CORES)
+	signoff run signoff/talc_slice.toml --early $(SLICE_BUILD)/4_global_place.odb -j 2
 
 ci-top: top-synth
-	signoff run signoff/talc_fas.toml --early $(FAS_BUILD)/1_synth.v -j $(SIGNOFF_CORES)
+	signoff run signoff/talc_fas.toml --early $(FAS_BUILD)/1_synth.v -j 2
 
 clean:
 	rm -rf build/talc_slice build/talc_fas build/signoff
