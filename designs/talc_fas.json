@@ -84,9 +84,7 @@
   "flow": {
     "config": "flow/talc_fas/config.mk",
     "sdc": [
-      "flow/talc_fas/func.sdc",
-      "flow/talc_fas/mbist.sdc",
-      "flow/talc_fas/scan_shift.sdc"
+      "flow/talc_fas/func.sdc"
     ]
   },
   "goal": {

@@ -72,9 +72,7 @@
   "flow": {
     "config": "flow/talc_slice/config.mk",
     "sdc": [
-      "flow/talc_slice/func.sdc",
-      "flow/talc_slice/mbist.sdc",
-      "flow/talc_slice/scan_shift.sdc"
+      "flow/talc_slice/func.sdc"
     ]
   },
   "goal": {

@@ -46,7 +46,8 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
-  estimate_wires
+  set_placement_rc
+  estimate_parasitics -placement
 }
 
 # The top's tree reaches the slice clock pin, so no source latency belongs in the model
