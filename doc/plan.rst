@@ -347,3 +347,26 @@ supply pins are M4 stripes) and M6 straps as its supply pins. The top adds M7
 straps that land on the slice M6 pins and a mesh on M8 and M9. The
 specification's 2.5% static drop is shared as 1.0% inside the slice and 1.5%
 at the top, each at 4 mW per memory, because the drops of the two levels add.
+
+Open weaknesses
+---------------
+
+These were found by reasoning over the RTL and are not yet covered by a
+bench case. Each stays listed until a test shows it and a fix removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect
+   * - Two cutovers of one output while a packet that the output committed
+       to before the first one is still being read
+     - The read protection of the slot that became pending can be wrong, so
+       a packet stored there may overwrite words still to be read
+   * - A packet arriving in a pending slot whose ring still holds words
+       protected for a packet being read (just after a swap)
+     - The packet is dropped without being counted, where the specification
+       says a pending slot never drops for room
+   * - A source that stalls in mid-packet, or ``out_ready`` held low, while a
+       memory test waits for the datapath to empty
+     - The test does not start until the packet ends or the egress drains
