@@ -78,8 +78,20 @@ flow). It broadcasts the word and its header fields through one register per
 slice row. On the way back, it merges the four slices' egress words in one
 register per row and a final merge into the port register, with a port FIFO
 for back-pressure. The egress scheduler grants slice requests one at a time in
-round robin. The register port, the BIST controller and the test pins are at
-the north end.
+round robin. The register bus and the BIST bus also pass through the row
+registers in both directions. The register port, the BIST controller and the
+test pins are at the north end.
+
+The port FIFO is sized from the hold round trip. When ``out_ready`` is
+sampled low at edge X, the scheduler's hold register sets at X, the row
+registers show the hold at X+1 and the slices sample it at X+2, so the last
+pop is at X+1. A pop at edge P reaches the slice pins after P+2, the row merge
+at P+3 and the port stage at P+4. The six pops from X-4 to X+1 therefore
+arrive while the port register is full, and the FIFO has six entries of 148
+bits (888 flops, against the first estimate of about 1,800). A slice cannot be
+granted again within 5 cycles of a grant, because of the request round trip,
+so one word per cycle needs all four slices loaded with packets of at least 2
+words, or at least 5 words from a single slice.
 
 Slice ports and timing
 ----------------------
@@ -280,7 +292,7 @@ macros, by their LEF footprint, over the slice core. The target is 52%.
    * - macros
      - 11,236 um\ :sup:`2`
      - 8 x 16.72 x 84 um
-   * - core
+   * - core, first estimate
      - 208 x 146 um, 30,368 um\ :sup:`2`
      - width: 12 um pin channel, four pairs of 16.72 + 12 + 16.72 um, gaps
        between pairs and edges. Height: 84 um macro row and a 56 um logic
@@ -293,16 +305,26 @@ macros, by their LEF footprint, over the slice core. The target is 52%.
      - 3,400 um\ :sup:`2` synthesised, 24% growth through scan, tree and
        repair, 320 um\ :sup:`2` of hold buffers at the memory inputs
 
+The outline was then derived from the first synthesis at depth 4: 3,883
+um\ :sup:`2` of cells, 353 um\ :sup:`2` for the scan flops and 46 um\ :sup:`2`
+of repair give 4,282 um\ :sup:`2`, which with the macros fills 52% of a core
+of 208.06 x 142.83 um (die 209.14 x 143.91 um). The first placement reads
+52.2%. The flow's floorplan stage computes the height from the synthesised
+area, so the outline follows the RTL.
+
 The memories form one row along the slice's north edge as four mirrored
-pairs. In each pair the left memory is mirrored, so both memories' pins face a
+pairs, 5 um below the core edge. The memories block M2 and M4, the only
+horizontal signal layers, and the corridor above them carries the nets that
+would otherwise have to cross the row (a quick global route overflowed by
+39,355 without it and 10,606 with it). In each pair the left memory is mirrored, so both memories' pins face a
 12 um channel that holds their collars and the pair's read muxes. A 12 um
 channel between the pin edge and the first pair leaves room for pin escape.
 The logic strip under the memory row holds the input registers and the egress
 path beside the pin edge, and the flow slots and search logic beside their
 pairs. The slice routes signals on M1 to M5.
 
-About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.192 um
-they need 93 um of the 146 um edge. ``clk`` sits at mid-height. The register,
+About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.24 um
+they need 116 um of the 143 um edge. ``clk`` sits at mid-height. The register,
 BIST and test groups are at the north end of the edge, next to the BIST bus in
 the spine.
 
@@ -316,12 +338,13 @@ Top outline
      - Value
      - Derivation
    * - die
-     - about 476 x 314 um
-     - two slices of 208 um and a 48 um spine across, two slices of 146 um
-       and a 10 um channel up, plus margins. Ratio 1.52
+     - 478.28 x 312.39 um
+     - two slices of 209.14 um and a 48 um spine across, two slices of
+       143.91 um and the channel up, plus margins of 6 um. Ratio 1.53
    * - channels between slices
-     - 10 um
-     - at most 12 um by the specification
+     - 11.6 um
+     - at most 12 um by the specification. The slice origins sit on
+       multiples of 2.16 um so that slice pins land on the top's M4 tracks
    * - top routing
      - signals on M1 to M7, power on M8 and M9
      -
