@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 5
 
 include flow/talc_slice/rules.mk
 include flow/talc_fas/rules.mk
+include flow/checks.mk
 
 # Landing checks: function at both levels, the slice through global placement,
 # and every level's constraints before routing. They run side by side under make -j.
