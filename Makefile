@@ -16,10 +16,10 @@ include flow/checks.mk
 ci: ci-function-top ci-function-slice ci-slice ci-top
 
 ci-function-top:
-	signoff run signoff/talc_fas.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_fas
+	signoff run signoff/talc_fas.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_fas
 
 ci-function-slice:
-	signoff run signoff/talc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_slice
+	signoff run signoff/talc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-talc_slice
 
 ci-slice: slice-ci
 	signoff run signoff/talc_slice.toml --early $(SLICE_BUILD)/4_global_place.odb -j 2
