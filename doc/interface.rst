@@ -276,7 +276,9 @@ This is the normal case: the output has a current source, and ``force`` is 0.
    and continues through the pending slot. ``SEQUENCE_OFFSET`` becomes the last
    sent sequence number, plus one, minus the matched packet's stored sequence
    number. ``CURRENT_OFFSET`` becomes ``PENDING_OFFSET``. If several stored
-   frame starts match, the oldest is taken.
+   frame starts match, the oldest is taken. Until an output sends its first
+   packet after the main reset, its last sent sequence number counts as
+   65,535, so the output's sequence restarts at 0. A memory test keeps it.
 5. The search ends without a match when ``WAIT_LIMIT`` cycles have passed
    since it started, or when the current slot has fewer than 128 free words or
    at most one free descriptor, whichever comes first. Both reserves leave room

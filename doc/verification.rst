@@ -79,6 +79,14 @@ or posted. An open packet is settled when a later packet of the output leaves
 (it was dropped) or when it leaves itself (it was stored). Counters that
 depend on open packets are read as ranges until a drain has settled them.
 
+With the egress closed, an output can cut over without any packet leaving.
+The ``reset_main`` run does this on purpose: the other output of each slice
+gets its packet ready first, so the output under test cannot commit to the
+frame start that it took after the reset, and a forced cutover to a third
+source follows. The bench reads ``CURRENT_SOURCE`` and, when it shows the first
+source, tells the model, which takes the earliest frame start that the rules
+allow and keeps it unsent at the head of the current slot.
+
 A search result is accepted when it is possible. A miss is legal once the wait
 limit may have run out or the current slot may have run short of room (fewer
 than 128 free words or at most one free descriptor), and it
@@ -118,8 +126,11 @@ Runs
      - R4, two outputs on one source, wraps
    * - ``gap``
      - a sender with a 3,000-cycle blanking gap against a 1,200-cycle wait
-       limit, then misses ended by the wait limit alone
-     - R2
+       limit, then misses ended by the wait limit alone. After a main reset,
+       every output misses a dead source with a wait limit of 4,094 cycles and
+       again with 4,200 cycles, then must match a source that leads by one
+       frame
+     - R2, wait limit on every output
    * - ``nomatch``
      - a dead pending source, then the current flow with a wrong offset, with
        back-to-back packets of 40 words. The current output must lose no
@@ -127,8 +138,13 @@ Runs
      - R3
    * - ``forced``
      - forced cutovers that skip frame starts stored before the arm, and from a
-       current source that stopped in mid-frame, on two outputs
-     - forced cutover
+       current source that stopped in mid-frame, on two outputs. Then eight
+       rounds on all eight outputs. A whole frame fills the pending queue
+       before the arm, and three one-word packets of the pending flow follow
+       the next frame start at once. Each round moves that frame start by
+       three descriptors in its slot, so every descriptor of every slot takes
+       it once
+     - forced cutover, a busy pending slot
    * - ``race``
      - the pending source leads by a whole descriptor queue, and the next
        pending packet arrives 0 to 20 cycles after the current frame start, so
@@ -141,17 +157,24 @@ Runs
        (``DESCRIPTOR_DEPTH`` from ``CONFIG``), packets of 129, 130 and 200
        words, first words of 8 and 11 bytes, legal packets of 128 words and of
        one 12-byte word, malformed frame starts, a malformed packet stored by
-       both slots of one output (counted once). Counters are read exactly
+       both slots of one output (counted once). Counters are read exactly.
+       After a main reset, ring overrun on every output from both slots:
+       behind a closed egress the first packet of an output waits alone at the
+       egress, so five packets of 120 words fill the ring before the
+       descriptor queue, and one of them is dropped in each slot
      - drops table
    * - ``backpressure``
      - stalls of 200 to 700 cycles and short random stalls with every output
-       loaded, packets of 1 to 128 words, gaps on the ingress
-     - port FIFO, contiguous packets
+       loaded, packets of 1 to 128 words, gaps on the ingress. Then one slice
+       at a time, one-word packets on one output between packets of 4 to 40
+       words on the other, with stalls of 4 to 10 cycles, so that the grants of
+       one slice follow each other as closely as the scheduler allows
+     - port FIFO, contiguous packets, read lanes
    * - ``bist``
      - a memory test started during traffic, a second start write, stuck-at-1
        and stuck-at-0 bits in single memories with the egress stalling, then
-       stuck bits in a random set of memories read back as the whole fail
-       map. Done only after ``in_ready`` rises, cleared state (current source
+       stuck bits in a random set of memories and then in the other memories,
+       each read back as the whole fail map. Done only after ``in_ready`` rises, cleared state (current source
        invalid with its flow kept, ``arm`` and ``force`` clear) after a test,
        first cutover after a memory test
      - R4, memory test rules, ``bist_cycles``
@@ -161,7 +184,9 @@ Runs
        in each cycle of a write and of a read, ``csr_req`` held after
        ``csr_ack`` across a reset for a ``PENDING_SOURCE`` write and for a
        memory test start (not performed again, ``csr_ack`` rises again after
-       the reset)
+       the reset). All eight outputs carry traffic when the reset falls. Then,
+       twice after a reset in mid-traffic, a forced cutover on one output of
+       each slice before its first source has sent a packet (see below)
      - R6, resets
    * - ``reset_register``
      - register reset of minimum length in mid-traffic, an access right after
@@ -228,5 +253,12 @@ The following is not checked, or only loosely:
 * A ``reg_rst_n`` pulse inside an access that the ``clk`` side had already
   started may or may not leave the write done. Both are accepted, and the
   access must never be acknowledged.
+* Before an output sends its first packet after the main reset, its last
+  sent sequence number counts as 65,535 (interface specification, section
+  Matched cutover), and the model follows that. The ``reset_main`` run still
+  uses a frame start with sequence number 0 in this case, so a frame start
+  with another number there is not yet tested.
+* ``in_ready`` is checked against the 8-cycle bound after ``rst_n`` rises, not
+  for the cycle in which it rises.
 * Scan (``test_mode``, ``test_se``, ``test_si``, ``test_so``) is not exercised
   here. ``test_so`` is not checked.

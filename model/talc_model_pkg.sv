@@ -206,7 +206,6 @@ package talc_model_pkg;
     bit [31:0] current_offset;
     bit [15:0] sequence_offset;
     bit [15:0] last_sequence;
-    bit have_last_sequence;
     talc_entry current_list[$];
     talc_entry pending_list[$];
     longint pending_position;
@@ -252,8 +251,8 @@ package talc_model_pkg;
       current_flow = 0;
       current_offset = 0;
       sequence_offset = 0;
-      last_sequence = 0;
-      have_last_sequence = 0;
+      // Until the first packet after the main reset the next sequence number is 0
+      last_sequence = 16'hFFFF;
       current_list.delete();
       pending_list.delete();
       pending_position = 0;
@@ -874,7 +873,7 @@ package talc_model_pkg;
       out.abandon_possible = 0;
     endfunction
 
-    function void take_cutover(talc_output out, talc_packet p, longint cycle);
+    function void take_cutover(talc_output out, talc_packet p, longint cycle, bit sent = 1'b1);
       int index;
       longint swap_early;
       longint swap_late;
@@ -910,7 +909,7 @@ package talc_model_pkg;
         end
         kept.push_back(e);
       end
-      out.sequence_offset = out.current_valid && out.have_last_sequence ? out.last_sequence + 16'd1 - p.sequence_number : 16'd0;
+      out.sequence_offset = out.current_valid ? out.last_sequence + 16'd1 - p.sequence_number : 16'd0;
       out.current_offset = out.pending_offset;
       out.current_valid = 1;
       out.current_flow = out.pending_flow;
@@ -920,8 +919,27 @@ package talc_model_pkg;
       out.marker_seen = 0;
       out.abandon_possible = 0;
       out.current_list = kept;
-      void'(out.current_list.pop_front());
+      if (sent)
+        void'(out.current_list.pop_front());
       rebuild_pending(out, swap_early, swap_late);
+    endfunction
+
+    // A cutover that the registers show before the egress does, while the egress is closed. The
+    // earliest frame start that the rules allow is taken and stays unsent at the head of the slot.
+    function string register_cutover(int port, longint cycle);
+      talc_output out;
+      out = outputs[port];
+      foreach (out.pending_list[i]) begin
+        talc_entry c;
+        c = out.pending_list[i];
+        if (!c.packet.frame_start || c.status == DROPPED || !c.complete)
+          continue;
+        if (check_cutover(out, c.packet, cycle) == "") begin
+          take_cutover(out, c.packet, cycle, 1'b0);
+          return "";
+        end
+      end
+      return $sformatf("output %0d shows a cutover that no stored frame start allows", port);
     endfunction
 
     // The design starts a packet on an output. Returns the packet, or null with last_error set.
@@ -972,7 +990,6 @@ package talc_model_pkg;
         out.search_pending_offset = out.pending_offset;
       end
       out.last_sequence = p.sequence_number + out.sequence_offset;
-      out.have_last_sequence = 1;
       out.egress_remaining = p.words;
       out.idle_since = cycle;
       return p;
@@ -1150,7 +1167,6 @@ package talc_model_pkg;
         out.current_valid = 0;
         out.current_list.delete();
         out.pending_list.delete();
-        out.have_last_sequence = 0;
         out.arm = 0;
         out.force_cutover = 0;
         out.marker_seen = 0;

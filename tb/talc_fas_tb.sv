@@ -93,6 +93,7 @@ module talc_fas_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_LONG = 3;
+  localparam int READY_GAPS = 4;
   int ready_mode = READY_HIGH;
   int stall_left = 0;
 
@@ -424,6 +425,7 @@ module talc_fas_tb;
   bit resume_seen = 1'b0;
   bit ack_previous = 1'b0;
   bit req_previous = 1'b0;
+  bit ready_seen = 1'b0;
 
   always @(negedge clk) begin
     if (checks_on && rst_low_at_edge) begin
@@ -464,6 +466,9 @@ module talc_fas_tb;
       release_cycle = cycle;
 
     if (checks_on && rst_n) begin
+      if (trace && in_ready === 1'b1 && cycle - release_cycle <= 8 && !ready_seen)
+        $display("trace %0d in_ready high %0d cycles after rst_n", cycle, cycle - release_cycle);
+      ready_seen = in_ready === 1'b1;
       if (in_ready !== 1'b1 && cycle - release_cycle > 8 && !bist_window)
         fail("in_ready is low in normal operation");
       if (in_ready !== 1'b1 && packet_open && cycle - release_cycle > 1)
@@ -489,6 +494,7 @@ module talc_fas_tb;
       if (tick_error != "")
         fail(tick_error);
     end else begin
+      ready_seen = 1'b0;
       if (model != null)
         void'(model.tick(cycle, out_ready, 1'b0));
       writes.delete();
@@ -503,6 +509,17 @@ module talc_fas_tb;
       READY_HIGH: out_ready <= 1'b1;
       READY_LOW: out_ready <= 1'b0;
       READY_RANDOM: out_ready <= $urandom_range(3, 0) != 0;
+      READY_GAPS: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          out_ready <= 1'b0;
+        end else if (out_ready && $urandom_range(2, 0) == 0) begin
+          stall_left = $urandom_range(9, 3);
+          out_ready <= 1'b0;
+        end else begin
+          out_ready <= 1'b1;
+        end
+      end
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -659,6 +676,21 @@ module talc_fas_tb;
     repeat (cycles) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+  endtask
+
+  // Main reset of minimum length in mid-packet, with in_valid held high throughout
+  task automatic reset_in_mid_packet();
+    while (!packet_open)
+      @(posedge clk);
+    ingress_junk = 1'b1;
+    fork
+      main_reset(16);
+      begin
+        @(posedge rst_n);
+        ingress_junk = 1'b0;
+      end
+    join
+    feed_enable = 1'b0;
   endtask
 
   // ------------------------------------------------------------------ traffic helpers
@@ -909,6 +941,8 @@ module talc_fas_tb;
   task automatic test_gap();
     talc_source a;
     talc_source b;
+    talc_source playing[$];
+    talc_source leading[$];
     bit [31:0] base;
     base = $urandom;
     a = new_source(48, 4, 16, 40, 16'($urandom), base);
@@ -954,6 +988,53 @@ module talc_fas_tb;
     check_output_registers(4);
     if (model.outputs[4].misses.low != 2)
       fail($sformatf("output 4 counted %0d misses, expected 2", model.outputs[4].misses.low));
+    check_spine_counters();
+
+    // Wait limits of 4,094 cycles on every output, so that the first search stops just short of
+    // 4,096 counts. A dead source misses by the wait limit twice, then a source one frame ahead
+    // must match.
+    main_reset(16);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      playing.push_back(new_source(56 + o, 2, 2, 8, 16'($urandom), $urandom));
+      set_pending(o, 56 + o, 1'b1, 32'd7);
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'd4094);
+    end
+    send_round(playing, 2);
+    wait_ingress_idle();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      wait_until_current(o, 56 + o);
+      set_pending(o, 72 + o, 1'b1, 32'd7);
+      csr_write_register(output_address(o, CUTOVER), 32'h1);
+    end
+    send_round(playing, 2);
+    wait_ingress_idle();
+    wait_cycles(4400);
+
+    // a second miss at 4,200 cycles, with the liveness margin after it
+    for (int o = 0; o < OUTPUTS; o++)
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'd4200);
+    send_round(playing, 2);
+    wait_ingress_idle();
+    wait_cycles(7000);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      leading.push_back(new_source(88 + o, 2, 2, 8, 16'($urandom), playing[o].timestamp));
+      set_pending(o, 88 + o, 1'b1, 32'd7);
+    end
+    send_round(leading, 2);
+    wait_ingress_idle();
+    for (int o = 0; o < OUTPUTS; o++)
+      csr_write_register(output_address(o, CUTOVER), 32'h1);
+    send_round(playing, 2);
+    wait_ingress_idle();
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 88 + o, 2000);
+    drain();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      check_output_registers(o);
+      if (model.outputs[o].misses.low != 2 || model.outputs[o].cutovers != 2)
+        fail($sformatf("output %0d counted %0d misses and %0d cutovers, expected 2 and 2", o,
+                       model.outputs[o].misses.low, model.outputs[o].cutovers));
+    end
     check_spine_counters();
   endtask
 
@@ -1004,6 +1085,7 @@ module talc_fas_tb;
     talc_source b;
     talc_source c;
     talc_source pair[$];
+    talc_source playing[$];
     a = new_source(80, 5, 10, 30, 16'($urandom), $urandom);
     b = new_source(81, 3, 10, 30, 16'($urandom), $urandom);
     c = new_source(82, 4, 10, 30, 16'($urandom), $urandom);
@@ -1044,6 +1126,42 @@ module talc_fas_tb;
     drain();
     check_output_registers(6);
     check_output_registers(7);
+
+    // Forced cutovers on every output. A whole frame fills the pending queue before the arm, and
+    // short packets of the pending flow follow the next frame start at once, so the pending slot
+    // is still busy when the cutover falls due. Each round moves that frame start by three
+    // descriptors in its slot, so eight rounds place it in every descriptor of both slots.
+    for (int o = 0; o < 6; o++) begin
+      playing.push_back(new_source(176 + o, 3, 4, 16, 16'($urandom), $urandom));
+      set_pending(o, 176 + o, 1'b1, 32'd0);
+    end
+    playing.push_back(c);
+    send_round(playing, 2);
+    wait_ingress_idle();
+    for (int o = 0; o < 6; o++)
+      wait_until_current(o, 176 + o);
+    for (int round = 0; round < 8; round++) begin
+      talc_source burst[$];
+      for (int o = 0; o < OUTPUTS; o++) begin
+        burst.push_back(new_source(184 + 8 * round + o, 4, 1, 1, 16'($urandom), $urandom));
+        csr_write_register(output_address(o, PENDING_SOURCE), 32'h100 | (184 + 8 * round + o));
+      end
+      send_round(burst, 5);
+      wait_ingress_idle();
+      wait_cycles(20);
+      for (int o = 0; o < OUTPUTS; o++)
+        csr_write_register(output_address(o, CUTOVER), 32'h3);
+      send_round(playing, 2);
+      foreach (burst[o])
+        send_frames(burst[o], 1);
+      wait_ingress_idle();
+      for (int o = 0; o < OUTPUTS; o++)
+        wait_until_current(o, 184 + 8 * round + o, 3000);
+      playing = burst;
+    end
+    drain();
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
     check_spine_counters();
   endtask
 
@@ -1134,6 +1252,7 @@ module talc_fas_tb;
   task automatic test_drops();
     talc_source a;
     talc_source f;
+    talc_source ring[$];
     talc_packet p;
     int words;
     int stored;
@@ -1223,6 +1342,53 @@ module talc_fas_tb;
     expect_register(output_address(0, MALFORMED_DROPS), 32'd3, "MALFORMED_DROPS of output 0");
     expect_register(output_address(1, MALFORMED_DROPS), 32'd3, "MALFORMED_DROPS of output 1");
     check_spine_counters();
+
+    // Ring overrun behind a closed egress on every output, from both slots of each. The first
+    // packet of an output waits at the egress alone, so its ring fills before its descriptor
+    // queue does, and the fifth packet of 120 words must be dropped.
+    main_reset(16);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      ring.push_back(new_source(120 + o, 1000, 120, 120, 16'($urandom), $urandom));
+      set_pending(o, 120 + o, 1'b1, 32'd0);
+    end
+    send_round(ring, 2);
+    wait_ingress_idle();
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 120 + o);
+    drain();
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase == 2) begin
+        ring.delete();
+        for (int o = 0; o < OUTPUTS; o++) begin
+          ring.push_back(new_source(136 + o, 1000, 120, 120, 16'($urandom), $urandom));
+          set_pending(o, 136 + o, 1'b1, 32'd0);
+          csr_write_register(output_address(o, CUTOVER), 32'h3);
+        end
+        send_round(ring, 2);
+        wait_ingress_idle();
+        for (int o = 0; o < OUTPUTS; o++)
+          wait_until_current(o, 136 + o);
+        drain();
+      end
+      ready_mode = READY_LOW;
+      wait_cycles(20);
+      for (int s = 0; s < 4; s++)
+        send(ring[2 * s + phase % 2].next(model));
+      wait_ingress_idle();
+      wait_cycles(50);
+      for (int k = 0; k < 4; k++)
+        for (int s = 0; s < 4; s++)
+          send(ring[2 * s + phase % 2].next(model));
+      wait_ingress_idle();
+      wait_cycles(100);
+      drain();
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      check_output_registers(o);
+      if (model.outputs[o].overruns.low != 2)
+        fail($sformatf("output %0d dropped %0d packets for room, expected 2", o, model.outputs[o].overruns.low));
+    end
+    check_spine_counters();
   endtask
 
   // ------------------------------------------------------------------ run: backpressure
@@ -1250,6 +1416,26 @@ module talc_fas_tb;
     ready_mode = READY_RANDOM;
     wait_cycles(2000);
     drain(40000);
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+
+    // One slice at a time, with one-word packets among longer ones and stalls of 4 to 10
+    // cycles, so that the grants of one slice follow each other as closely as they can
+    ingress_gaps = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      ready_mode = READY_GAPS;
+      for (int k = 0; k < 60; k++)
+        for (int o = 2 * s; o < 2 * s + 2; o++) begin
+          int words;
+          words = o % 2 == k / 30 ? 1 : $urandom_range(40, 4);
+          sources[o].words_min = words;
+          sources[o].words_max = words;
+          send(sources[o].next(model), 8);
+        end
+      wait_ingress_idle();
+      drain();
+    end
     for (int o = 0; o < OUTPUTS; o++)
       check_output_registers(o);
     check_spine_counters();
@@ -1373,6 +1559,14 @@ module talc_fas_tb;
     fault_pending = 1'b1;
     run_memory_test(32'h1, fault_map | 32'h0000_0400, 1'b0);
     fault_enable = 1'b0;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+
+    // the other memories, so that every memory fails once
+    fault_map = ~fault_map & ~32'h0000_0400;
+    fault_pending = 1'b1;
+    run_memory_test(32'h1, fault_map | 32'h0000_0400, 1'b0);
+    fault_enable = 1'b0;
     fault_map = '0;
     for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 144 + o);
@@ -1426,42 +1620,102 @@ module talc_fas_tb;
       fail("csr_ack did not rise again after the main reset while csr_req was held");
   endtask
 
+  // Forced cutover of an output whose current source has sent nothing since the main reset.
+  // The egress stays closed and the other output of the slice gets its packet ready first, so
+  // the output cannot commit to its first packet before the cutover. The new frame start has
+  // sequence number 0, the one value for which both readings of the last sent sequence number
+  // give the same SEQUENCE_OFFSET.
+  task automatic cutover_before_first_packet(int subject, output talc_source playing[$]);
+    talc_source other[4];
+    talc_source first[4];
+    talc_source second[4];
+    bit [31:0] value;
+    ready_mode = READY_LOW;
+    for (int s = 0; s < 4; s++) begin
+      other[s] = new_source(168 + 2 * s + 1 - subject, 2, 2, 8, 16'($urandom), $urandom);
+      first[s] = new_source(184 + 2 * s + subject, 2, 2, 8, 16'($urandom), $urandom);
+      second[s] = new_source(200 + 2 * s + subject, 2, 1, 4, 16'hFFFF, $urandom);
+      set_pending(2 * s + 1 - subject, 168 + 2 * s + 1 - subject, 1'b1, 32'd0);
+    end
+    for (int s = 0; s < 4; s++) begin
+      send(other[s].next(model));
+      send(other[s].next(model));
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    for (int s = 0; s < 4; s++)
+      set_pending(2 * s + subject, 184 + 2 * s + subject, 1'b1, 32'd1000);
+    for (int s = 0; s < 4; s++) begin
+      send(first[s].next(model));
+      send(first[s].next(model));
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    // The registers show the first cutover while the egress cannot
+    for (int s = 0; s < 4; s++) begin
+      int o;
+      o = 2 * s + subject;
+      csr_read_register(output_address(o, CURRENT_SOURCE), value);
+      if (value[8]) begin
+        string error;
+        if (value != (32'h100 | (184 + o)))
+          fail($sformatf("CURRENT_SOURCE of output %0d reads %08x before its first packet", o, value));
+        error = model.register_cutover(o, cycle);
+        if (error != "")
+          fail(error);
+      end
+      set_pending(o, 200 + o, 1'b1, 32'd2000);
+      csr_write_register(output_address(o, CUTOVER), 32'h3);
+    end
+    for (int s = 0; s < 4; s++) begin
+      send(second[s].next(model));
+      send(second[s].next(model));
+    end
+    wait_ingress_idle();
+    wait_cycles(100);
+
+    ready_mode = READY_HIGH;
+    playing.delete();
+    for (int s = 0; s < 4; s++) begin
+      wait_until_current(2 * s + subject, 200 + 2 * s + subject, 3000);
+      wait_until_current(2 * s + 1 - subject, 168 + 2 * s + 1 - subject, 3000);
+      if (subject == 0)
+        playing = {playing, second[s], other[s]};
+      else
+        playing = {playing, other[s], second[s]};
+    end
+    drain();
+  endtask
+
   task automatic test_reset_main();
     talc_source sources[$];
+    talc_source playing[$];
     bit acknowledged;
     bit [31:0] value;
-    for (int o = 0; o < 4; o++) begin
+    for (int o = 0; o < OUTPUTS; o++) begin
       sources.push_back(new_source(160 + o, 3, 1, 64, 16'($urandom), $urandom));
       set_pending(o, 160 + o, 1'b1, 32'd1);
     end
     feed = sources;
     feed_enable = 1'b1;
-    for (int o = 0; o < 4; o++)
+    for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 160 + o);
     wait_cycles($urandom_range(200, 20));
 
     // main reset alone in mid-traffic, at its minimum length, then an access at once
-    while (!packet_open)
-      @(posedge clk);
-    ingress_junk = 1'b1;
-    fork
-      main_reset(16);
-      begin
-        @(posedge rst_n);
-        ingress_junk = 1'b0;
-      end
-    join
-    feed_enable = 1'b0;
+    reset_in_mid_packet();
     csr_write_register(output_address(0, PENDING_OFFSET), 32'hCAFE_0001);
     expect_register(output_address(0, PENDING_OFFSET), 32'hCAFE_0001, "PENDING_OFFSET after the first access");
     csr_write_register(output_address(0, PENDING_OFFSET), 32'h0);
     check_reset_values();
 
     // first cutover after reset
-    for (int o = 0; o < 4; o++)
+    for (int o = 0; o < OUTPUTS; o++)
       set_pending(o, 160 + o, 1'b1, 32'd2);
     feed_enable = 1'b1;
-    for (int o = 0; o < 4; o++)
+    for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 160 + o);
     feed_enable = 1'b0;
     drain();
@@ -1509,6 +1763,24 @@ module talc_fas_tb;
     expect_register(BIST_STATUS, 32'h0, "BIST_STATUS after a held start request");
     expect_register(BIST_CONTROL, 32'h0, "BIST_CONTROL after a held start request");
     check_reset_values();
+
+    // forced cutover before the first packet of a source, each after a reset in mid-traffic
+    for (int o = 0; o < OUTPUTS; o++)
+      set_pending(o, 160 + o, 1'b1, 32'd3);
+    feed = sources;
+    for (int subject = 0; subject < 2; subject++) begin
+      feed_enable = 1'b1;
+      if (subject == 0)
+        for (int o = 0; o < OUTPUTS; o++)
+          wait_until_current(o, 160 + o);
+      wait_cycles($urandom_range(400, 200));
+      reset_in_mid_packet();
+      cutover_before_first_packet(subject, playing);
+      feed = playing;
+    end
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
   endtask
 
   // ------------------------------------------------------------------ run: reset_register
