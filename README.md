@@ -28,7 +28,7 @@ records in `runs/`. Nothing is signed off yet.
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
 | SRAM read to egress port | <= 9 cycles | 8 | bench `workload` |
-| Memory BIST on a netlist | <= 20,000 cycles | 5,158 on the RTL; netlist not run | bench `bist` |
+| Memory BIST on a netlist | <= 20,000 cycles | 5,148 to 5,205 on the synthesised netlists of both levels; final netlists not yet | `gatesim synth 1` |
 | Clock insertion, both levels | <= 595 ps | no tree yet | |
 | Clock skew, both levels | <= 100 ps | no tree yet | |
 | Slice utilization | 52% | 52.2% | `talc_slice place 1` |
