@@ -122,8 +122,15 @@ Runs
    * - ``cutover``
      - matched cutovers with the pending source leading and lagging, two
        outputs of one slice and one of another on one source, the same flow as
-       current and pending, sequence and timestamp wrap across a cutover
-     - R4, two outputs on one source, wraps
+       current and pending, sequence and timestamp wrap across a cutover. After
+       a main reset, on all eight outputs, the frame start that follows a sent
+       marker is malformed, so the output must send on and search at the next
+       frame end while a stored frame start heads its pending slot. Then eight
+       matched cutovers, each to the newest of four frame starts in a full
+       pending queue. A slot's head moves by one descriptor between its turns
+       as the pending slot, so the match takes every descriptor of both slots
+     - R4, two outputs on one source, wraps, lost frame start, oldest match
+       at every head position
    * - ``gap``
      - a sender with a 3,000-cycle blanking gap against a 1,200-cycle wait
        limit, then misses ended by the wait limit alone. After a main reset,
@@ -143,8 +150,17 @@ Runs
        before the arm, and three one-word packets of the pending flow follow
        the next frame start at once. Each round moves that frame start by
        three descriptors in its slot, so every descriptor of every slot takes
-       it once
-     - forced cutover, a busy pending slot
+       it once. Then eight forced cutovers on each output while the current
+       flow sends a one-word packet every nine cycles. The pending frame start
+       comes one cycle later in each round, so that in one round the swap
+       follows a post of the current flow by two cycles. Last, behind a closed
+       egress, one output of each slice fills its current ring exactly (32
+       words committed to sending, then four packets of 120 words) and cuts
+       over by force. The next packet of the new source reaches the slot that
+       still protects the committed packet, which must leave intact when the
+       egress opens. Four passes use every slot
+     - forced cutover, a busy pending slot, sequence offset after a late
+       post, a committed packet in the new pending slot
    * - ``race``
      - the pending source leads by a whole descriptor queue, and the next
        pending packet arrives 0 to 20 cycles after the current frame start, so
@@ -168,8 +184,10 @@ Runs
        loaded, packets of 1 to 128 words, gaps on the ingress. Then one slice
        at a time, one-word packets on one output between packets of 4 to 40
        words on the other, with stalls of 4 to 10 cycles, so that the grants of
-       one slice follow each other as closely as the scheduler allows
-     - port FIFO, contiguous packets, read lanes
+       one slice follow each other as closely as the scheduler allows. Last,
+       ``out_ready`` is high for one cycle in every two to six, with packets of
+       1 to 3 words, so that a slice can take a grant at every tick
+     - port FIFO, contiguous packets, read lanes, a grant at every tick
    * - ``bist``
      - a memory test started during traffic, a second start write, stuck-at-1
        and stuck-at-0 bits in single memories with the egress stalling, then
@@ -233,6 +251,76 @@ Figures
      - ``BIST_CYCLES`` after each test, checked against the start write and the
        status reads seen at the register port
 
+Mutants
+-------
+
+Sign-off draws mutants at the top level and for the slice, where each mutant
+goes into all four slice copies. We answer a survivor with a bench case and
+never with a change to the design. These cases were added for the slice-level
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect at the ports
+     - Case
+   * - the search skip reads the frame start flag of the pending head instead
+       of the current one
+     - an output whose frame start after the marker was lost stops sending
+       while a frame start heads its pending slot
+     - ``cutover``, lost frame start
+   * - bit 0 of the wrapped index in the search for the oldest match stuck
+       at 0
+     - a match in descriptor 1 is not seen while the pending head is at
+       descriptor 2 or 3, so the search misses
+     - ``cutover``, newest of four frame starts
+   * - the sequence base of a swap loaded in every cycle except the swap
+     - after a forced swap two cycles behind a post, ``SEQUENCE_OFFSET`` leaves
+       out the posted packet
+     - ``forced``, post two cycles before the swap
+   * - the unread flag of a slot held clear, or the first-word protection
+       test of a pending slot turned to the current role
+     - the new pending slot stores a packet over the committed packet that it
+       still has to read
+     - ``forced``, committed packet in the new pending slot
+
+Three survivors of that draw change nothing that the ports can show. The
+lane queue wait of the egress takes only bit 0 of the other lane's count, so
+it differs only when the other lane still has two packets to read at a grant.
+The scheduler grants a slice at most once in five cycles, the words are popped
+in grant order five ticks after the grant, and a lane reads at most three words
+ahead of its pops. A second unread packet in the other lane would need more
+words in flight than those five ticks carry, so it never occurs. A probe bound
+into the egress over all twelve runs found the other lane with two packets at
+none of 3,280 grants, including the grants at every tick at the end of
+``backpressure``. An inverted odd pattern bit in a collar changes the written
+and the expected word alike, so every stuck bit is still found. A collar that
+writes on a functional read overwrites a word that has just been read and is
+never read again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+   * - slice
+     - 28 of 30
+     - 19 of 20
+   * - top level
+     - 29 of 30
+     - 20 of 20
+
+The survivor of the top-level draw holds the spine's running flag at 1, so
+the ingress and the register access may start a few cycles before the slices
+leave their reset. We found no case that shows this at the ports. After a
+main reset no slot is enabled until ``PENDING_SOURCE`` is written, so an early
+ingress word is stored nowhere in either design, and the frame start table and
+the ingress counters are in the spine, which is already running. A register
+request waits for the main reset to leave the ``reg_clk`` side and then
+crosses back, which takes longer than the slices' reset pipeline.
+
 Limits
 ------
 
@@ -260,5 +348,10 @@ The following is not checked, or only loosely:
   with another number there is not yet tested.
 * ``in_ready`` is checked against the 8-cycle bound after ``rst_n`` rises, not
   for the cycle in which it rises.
+* In the ``forced`` run, the design drops the packet that reaches a pending
+  slot while the slot still protects a committed packet, where the
+  specification keeps it (the plan, section Open weaknesses). The model cannot
+  tell whether that packet arrived before or after the swap, so it holds it as
+  open, and the run does not use the slot's contents afterwards.
 * Scan (``test_mode``, ``test_se``, ``test_si``, ``test_so``) is not exercised
   here. ``test_so`` is not checked.

@@ -94,8 +94,10 @@ module talc_fas_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_LONG = 3;
   localparam int READY_GAPS = 4;
+  localparam int READY_PULSE = 5;
   int ready_mode = READY_HIGH;
   int stall_left = 0;
+  int pulse_low = 4;
 
   function automatic void fail(string message);
     errors++;
@@ -509,6 +511,15 @@ module talc_fas_tb;
       READY_HIGH: out_ready <= 1'b1;
       READY_LOW: out_ready <= 1'b0;
       READY_RANDOM: out_ready <= $urandom_range(3, 0) != 0;
+      READY_PULSE: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          out_ready <= 1'b0;
+        end else begin
+          stall_left = pulse_low;
+          out_ready <= 1'b1;
+        end
+      end
       READY_GAPS: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -881,6 +892,7 @@ module talc_fas_tb;
     talc_source c;
     talc_source d;
     talc_source all[$];
+    talc_source playing[$];
     bit [31:0] base;
     base = $urandom;
     a = new_source(32, 6, 12, 30, 16'($urandom), base);
@@ -933,6 +945,106 @@ module talc_fas_tb;
     for (int o = 0; o < 4; o++)
       check_output_registers(o);
     check_spine_counters();
+
+    main_reset(16);
+    lost_frame_start(playing);
+    newest_match(playing);
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // The frame start after the marker is malformed, so the current slot holds none when the
+  // search falls due. Each output must send on and search at the next frame end, while a
+  // stored frame start heads its pending slot.
+  task automatic lost_frame_start(output talc_source playing[$]);
+    talc_source waiting[$];
+    playing.delete();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      playing.push_back(new_source(40 + o, 3, 2, 12, 16'($urandom), $urandom));
+      waiting.push_back(new_source(48 + o, 2, 2, 12, 16'($urandom), $urandom));
+      set_pending(o, 40 + o, 1'b1, 32'd0);
+      csr_write_register(output_address(o, WAIT_LIMIT), 32'd400);
+    end
+    send_round(playing, 2);
+    foreach (waiting[o])
+      send_to_frame_end(waiting[o]);
+    wait_ingress_idle();
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 40 + o);
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      set_pending(o, 48 + o, 1'b1, 32'd0);
+      csr_write_register(output_address(o, CUTOVER), 32'h1);
+    end
+    foreach (waiting[o])
+      send(waiting[o].next(model));
+    foreach (playing[o]) begin
+      send_to_frame_end(playing[o]);
+      send(model.make_packet(40 + o, 1, 8, 1'b0, playing[o].sequence_number, playing[o].timestamp));
+      send(playing[o].next(model));
+    end
+    wait_ingress_idle();
+    wait_cycles(3000);
+
+    // the next frame end starts a search, which misses
+    foreach (playing[o])
+      send_to_frame_end(playing[o]);
+    send_round(playing, 2);
+    wait_ingress_idle();
+    wait_cycles(600);
+    for (int o = 0; o < OUTPUTS; o++)
+      csr_write_register(output_address(o, CUTOVER), 32'h0);
+    drain();
+    for (int o = 0; o < OUTPUTS; o++)
+      if (model.outputs[o].misses.low != 1 || model.outputs[o].misses.high != 1)
+        fail($sformatf("output %0d miss count %0d to %0d after a lost frame start, expected 1", o,
+                       model.outputs[o].misses.low, model.outputs[o].misses.high));
+  endtask
+
+  // Eight matched cutovers on every output, each to the newest of four frame starts in a full
+  // pending queue. A slot's head moves by one descriptor between its turns as the pending slot,
+  // so the match takes every descriptor of both slots.
+  task automatic newest_match(talc_source playing[$]);
+    talc_source pair[OUTPUTS][2];
+    talc_packet lead[OUTPUTS][$];
+    for (int o = 0; o < OUTPUTS; o++) begin
+      pair[o][0] = new_source(56 + o, 1, 1, 6, 16'($urandom), $urandom);
+      pair[o][1] = new_source(64 + o, 1, 1, 6, 16'($urandom), $urandom);
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        talc_source now;
+        talc_source next;
+        bit [31:0] newest;
+        bit done;
+        now = round == 0 ? playing[o] : pair[o][(round + 1) % 2];
+        next = pair[o][round % 2];
+        lead[o].delete();
+        done = 1'b0;
+        while (!done) begin
+          done = now.frame_ends_next();
+          lead[o].push_back(now.next(model));
+        end
+        lead[o].push_back(now.next(model));
+        newest = next.timestamp + 3 * next.timestamp_step;
+        set_pending(o, next.flow, 1'b1, lead[o][$].timestamp + model.outputs[o].current_offset - newest);
+      end
+      for (int k = 0; k < 4; k++)
+        for (int o = 0; o < OUTPUTS; o++)
+          send(pair[o][round % 2].next(model));
+      wait_ingress_idle();
+      wait_cycles(50);
+      for (int o = 0; o < OUTPUTS; o++)
+        csr_write_register(output_address(o, CUTOVER), 32'h1);
+      foreach (lead[o])
+        foreach (lead[o][k])
+          send(lead[o][k]);
+      wait_ingress_idle();
+      for (int o = 0; o < OUTPUTS; o++)
+        wait_until_current(o, pair[o][round % 2].flow, 3000);
+    end
+    drain();
   endtask
 
   // ------------------------------------------------------------------ run: gap
@@ -1086,6 +1198,7 @@ module talc_fas_tb;
     talc_source c;
     talc_source pair[$];
     talc_source playing[$];
+    talc_source alternate[OUTPUTS][2];
     a = new_source(80, 5, 10, 30, 16'($urandom), $urandom);
     b = new_source(81, 3, 10, 30, 16'($urandom), $urandom);
     c = new_source(82, 4, 10, 30, 16'($urandom), $urandom);
@@ -1163,6 +1276,97 @@ module talc_fas_tb;
     for (int o = 0; o < OUTPUTS; o++)
       check_output_registers(o);
     check_spine_counters();
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      alternate[o][0] = playing[o];
+      alternate[o][0].frame_packets = 1;
+      alternate[o][0].position = 0;
+      alternate[o][1] = new_source(248 + o, 1, 1, 1, 16'($urandom), $urandom);
+      send(alternate[o][1].next(model));
+    end
+    wait_ingress_idle();
+    forced_while_posting(alternate);
+    committed_packet_kept(alternate);
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+  endtask
+
+  // Forced cutovers while the current flow sends a one-word packet every nine cycles. The pending
+  // frame start arrives one cycle later in each round, so that in some round the swap follows a
+  // post of the current flow by two cycles and must still take its sequence number.
+  task automatic forced_while_posting(talc_source pair[OUTPUTS][2]);
+    for (int o = 0; o < OUTPUTS; o++)
+      for (int round = 0; round < 8; round++) begin
+        talc_source now;
+        talc_source next;
+        now = pair[o][round % 2];
+        next = pair[o][(round + 1) % 2];
+        csr_write_register(output_address(o, PENDING_SOURCE), 32'h100 | next.flow);
+        csr_write_register(output_address(o, CUTOVER), 32'h3);
+        repeat (4)
+          send(now.next(model), 8);
+        send(next.next(model), round);
+        send(now.next(model), 7 - round);
+        send(now.next(model), 8);
+        wait_ingress_idle();
+        wait_until_current(o, next.flow, 2000);
+      end
+    drain();
+  endtask
+
+  // Behind a closed egress, one output of each slice fills its current ring exactly, and its
+  // first packet is committed to sending before the rest arrive. A forced cutover then makes that
+  // slot pending, and the next packet of the new source must not be stored over the committed
+  // packet, which leaves when the egress opens. Two passes on each output use both slots.
+  task automatic committed_packet_kept(talc_source pair[OUTPUTS][2]);
+    for (int pass = 0; pass < 4; pass++) begin
+      ready_mode = READY_LOW;
+      wait_cycles(20);
+      for (int s = 0; s < 4; s++) begin
+        talc_source now;
+        now = pair[2 * s + pass / 2][pass % 2];
+        now.words_min = 32;
+        now.words_max = 32;
+        send(now.next(model));
+        now.words_min = 120;
+        now.words_max = 120;
+        repeat (4)
+          send(now.next(model));
+      end
+      wait_ingress_idle();
+      wait_cycles(30);
+
+      for (int s = 0; s < 4; s++) begin
+        int o;
+        o = 2 * s + pass / 2;
+        csr_write_register(output_address(o, PENDING_SOURCE), 32'h100 | pair[o][1 - pass % 2].flow);
+        csr_write_register(output_address(o, CUTOVER), 32'h3);
+      end
+      for (int s = 0; s < 4; s++) begin
+        talc_source next;
+        next = pair[2 * s + pass / 2][1 - pass % 2];
+        next.words_min = 1;
+        next.words_max = 1;
+        send(next.next(model));
+      end
+      wait_ingress_idle();
+      wait_cycles(40);
+      for (int s = 0; s < 4; s++) begin
+        talc_source next;
+        next = pair[2 * s + pass / 2][1 - pass % 2];
+        next.words_min = 8;
+        next.words_max = 8;
+        send(next.next(model));
+      end
+      wait_ingress_idle();
+      wait_cycles(40);
+
+      ready_mode = READY_HIGH;
+      for (int s = 0; s < 4; s++)
+        wait_until_current(2 * s + pass / 2, pair[2 * s + pass / 2][1 - pass % 2].flow, 2000);
+      drain();
+    end
   endtask
 
   // ------------------------------------------------------------------ run: race
@@ -1436,6 +1640,28 @@ module talc_fas_tb;
       wait_ingress_idle();
       drain();
     end
+    for (int o = 0; o < OUTPUTS; o++)
+      check_output_registers(o);
+    check_spine_counters();
+
+    // out_ready high for one cycle in every few, so that each tick can carry a grant
+    ready_mode = READY_PULSE;
+    for (int s = 0; s < 4; s++)
+      for (int low = 1; low < 6; low++) begin
+        pulse_low = low;
+        for (int k = 0; k < 40; k++) begin
+          int o;
+          int words;
+          // mostly one output in slices 0 and 2, both mixed in slices 1 and 3
+          o = 2 * s + (k % 5 == 0 || (s % 2 == 1 && k % 2 == 0));
+          words = $urandom_range(3, 1);
+          sources[o].words_min = words;
+          sources[o].words_max = words;
+          send(sources[o].next(model), low);
+        end
+        wait_ingress_idle();
+      end
+    drain();
     for (int o = 0; o < OUTPUTS; o++)
       check_output_registers(o);
     check_spine_counters();

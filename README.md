@@ -46,15 +46,17 @@ records in `runs/`. Nothing is signed off yet.
 Both levels are synthesised at full size (`DESCRIPTOR_DEPTH` 4) and placed
 on their designed floorplans. The clock trees, routing, GDS and the full
 sign-off runs are not done yet, so the design is not signed off. Open items
-stand in `signoff/pending` with their figures:
+are listed below, and misses of the sign-off command stand in
+`signoff/pending` with their figures:
 
-- the slice-level mutant draw catches 22 of 30 (bar 85%), and its survivors
-  are being answered with better bench cases;
 - the slice is about 36% over the plan's cell estimate at the smallest
   accepted descriptor depth (see the plan, section Sizing);
 - a quick global route of the placed slice still overflows (about 9,800,
-  mostly M2 over the macros and in the pair channels).
+  mostly M2 over the macros and in the pair channels);
+- the weaknesses listed in the plan, section Open weaknesses.
 
+The mutant draws catch 29 of 30 at the top and 28 of 30 in the slice, with
+coverage of 99.3% of lines and 98.7% of branches at the top.
 
 ## Layout of the repository
 
