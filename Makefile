@@ -5,10 +5,12 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 5
 
-.PHONY: ci ci-function-top ci-function-slice ci-slice ci-top clean
+.PHONY: ci ci-function-top ci-function-slice ci-slice ci-top signoff clean
 
 include flow/talc_slice/rules.mk
 include flow/talc_fas/rules.mk
+include flow/talc_slice/back.mk
+include flow/talc_fas/back.mk
 include flow/checks.mk
 
 # Landing checks: function at both levels, the slice through global placement,
@@ -26,6 +28,19 @@ ci-slice: slice-ci
 
 ci-top: top-synth
 	signoff run signoff/talc_fas.toml --early $(FAS_BUILD)/1_synth.v -j 2
+
+# Full sign-off from a clean checkout: the slice to GDS and its whole run, the slice's views
+# from its routed database, the top to GDS and its whole run, then the project's own checks.
+# It takes hours and runs outside CI.
+signoff:
+	status=0; \
+	$(MAKE) slice-final || status=1; \
+	signoff run signoff/talc_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) slice-views FAS_SLICE_DB=$(SLICE_BUILD)/6_final.odb || status=1; \
+	$(MAKE) top-final || status=1; \
+	signoff run signoff/talc_fas.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/talc_slice build/talc_fas build/signoff

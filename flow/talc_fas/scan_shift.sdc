@@ -73,12 +73,13 @@ set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # Resets
-set_input_delay {*}$main_clock 0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
-# In test mode the reset pins drive the synchronised resets directly, still within one main period as in the
-# functional mode, and without a hold check because the tester holds them steady through the shift
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# In test mode the reset pins bypass the synchronisers and drive the registers' resets directly. The tester
+# drives them like the other test pins, so they take the test pins' 4.0 ns against the shift clocks in place of
+# the functional mode's one-period bound.
+set_input_delay {*}$main_clock -max 4000 [get_ports rst_n]
+set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$register_clock -max 4000 [get_ports reg_rst_n]
+set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
 
 # Functional crossings between clk and reg_clk keep their bound of one main period with no hold check. No scan
 # chain mixes the two clocks, so no shift path crosses.
