@@ -1,38 +1,83 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Slack is at SS in the
-functional mode with ideal clocks and wire parasitics estimated from
-placement unless the stage says otherwise. Hold is not judged before the
-clock tree. Area is the standard cell area without the macros.
+Each run that decided something has a record beside this table. Setup is
+at SS and hold at FF. Overflow is the global router's total on M2 to M5.
+Figures before routing rest on estimated wires and the typical-only memory
+view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Commit
      - Stage reached
      - WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold WNS (ps)
      - Overflow
      - DRC
-     - Cell area (um\ :sup:`2`)
-   * - `talc_slice place 1 <talc_slice_place_1.rst>`_
-     - fb9a158
-     - detailed placement
-     - +20.5
+     - Area (um\ :sup:`2`)
+   * - ``talc_slice_global_route_1``
+     - global route trial, placement as committed
+     - +20.5 (ideal clock)
      - 0
-     - not judged
+     - not timed
+     - 9,849 (50 iterations)
      - not routed
+     - 15,668
+   * - ``talc_slice_place_2``
+     - placement with fenced channels, global route trial (withdrawn)
+     - -244.9 (ideal clock)
+     - -71,566
+     - not timed
+     - 54,769 (3 iterations, 41,248 as committed)
      - not routed
-     - 4,282 (52.2% with macros)
-   * - `talc_fas place 1 <talc_fas_place_1.rst>`_
-     - fb9a158 and the slice views fix
-     - detailed placement
-     - +72.7
+     - 15,812
+   * - ``talc_slice_cts_1``
+     - clock tree and repair, placement as committed
+     - +21.2
      - 0
-     - not judged
+     - +14.8
      - not routed
      - not routed
-     - 1,879 (spine, without taps)
+     - 16,040
+   * - ``talc_fas_cts_1``
+     - top clock tree and repair, on views of a trial slice tree
+     - +4.6
+     - 0
+     - +2.3
+     - not routed
+     - not routed
+     - 2,244 (spine cells)
+   * - ``talc_fas_route_1``
+     - top detailed route and ECO, extracted, same views
+     - +14.3
+     - 0
+     - +2.2
+     - 0 (M2 to M7)
+     - 0
+     - 2,294 (spine cells)
+   * - ``talc_slice_global_route_2``
+     - global route trials, row band kept clear of cells, 15.5 um pair channels
+     - -73.9 (ideal clock)
+     - -115
+     - not timed
+     - 76 (10 iterations, 10,102 as committed)
+     - not routed
+     - 15,725
+   * - ``talc_slice_cts_2``
+     - SLVT tree with an entry buffer, memory clocks from the first level, repair
+     - +4.4
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 15,988
+   * - ``talc_fas_route_2``
+     - top finished database after two ECO rounds, extracted, same views, one pin over the slew limit
+     - +7.4
+     - 0
+     - +5.1
+     - 0 (M2 to M7)
+     - 0
+     - 2,260 (spine cells)

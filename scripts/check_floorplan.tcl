@@ -41,7 +41,7 @@ puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" [microns [$c
 result utilization [format %.1f%% $utilization] "52 +/- 2%" [expr {abs($utilization - 52.0) <= 2.0}]
 
 # memories
-# Memory m is bank m % 2 of slot m / 2. Bank 0 is mirrored, each pair faces a 12 um channel,
+# Memory m is bank m % 2 of slot m / 2. Bank 0 is mirrored, each pair faces a 15.5 um channel,
 # and a 5 um routing corridor runs between the row and the north edge.
 result memories [llength $memories] 8 [expr {[llength $memories] == 8}]
 set left_edge {}
@@ -69,7 +69,7 @@ for {set slot 0} {$slot < 4} {incr slot} {
   set east [expr {$west + 1}]
   if {[dict exists $right_edge $west] && [dict exists $left_edge $east]} {
     set channel [expr {[dict get $left_edge $east] - [dict get $right_edge $west]}]
-    result "slot $slot channel" [format "%.2f um" $channel] "12 um" [expr {abs($channel - 12.0) < 0.1}]
+    result "slot $slot channel" [format "%.2f um" $channel] "15.5 um" [expr {abs($channel - 15.5) < 0.1}]
   }
 }
 

@@ -8,10 +8,10 @@ read_db $env(BUILD_DIR)/1_synth.odb
 read_sdc_strict flow/talc_slice/func.sdc
 
 # outline
-# The width takes the 12 um pin escape, four macro pairs of 16.72 + 12 + 16.72 um back to
-# back and a 14.3 um east strip, which keeps the top's die near 1.5 to 1. The height gives
-# 52% at placement: 11,236 um2 of memories and 4,282 um2 of placed cells (3,883 from
-# synthesis, 353 for the scan flops and 46 of repair) over 29,717 um2 of core.
+# The width takes the 12 um pin escape and four macro pairs of 16.72 + 15.5 + 16.72 um back
+# to back, with 0.3 um to spare at the east edge, which keeps the top's die near 1.5 to 1.
+# The height gives 52% at placement: 11,236 um2 of memories and 4,282 um2 of placed cells
+# (3,883 from synthesis, 353 for the scan flops and 46 of repair) over 29,717 um2 of core.
 set core_width 208.062
 set core_height 142.83
 set margin 0.54
@@ -86,9 +86,13 @@ puts "pin edge: [expr {[llength $south_pins] + [llength $north_pins] + 1}] pins 
 
 # macro row
 # Memory m is bank m % 2 of slot m / 2. Each slot is one pair: bank 0 mirrored on the
-# west, bank 1 on the east, pins facing across a 12 um channel. Pairs stand back to back
+# west, bank 1 on the east, pins facing across a channel. Pairs stand back to back
 # from the pin escape channel eastwards.
-set channel 12.0
+# The pair channel is 15.5 um. About 400 wires of each pair (read data, write data,
+# address) climb it from the logic strip, and at 12 um its mouth had about 440 tracks
+# after the router's derating, which left overflow there.
+set escape 12.0
+set channel 15.5
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -109,7 +113,7 @@ foreach name [lsort -dictionary $macros] {
     utl::error FLW 21 "macro $name is not one of the memories"
   }
   set slot [expr {$memory / 2}]
-  set x [expr {$core_left + $channel + $slot * $pair_width}]
+  set x [expr {$core_left + $escape + $slot * $pair_width}]
   if {$memory % 2} {
     place_macro -macro_name $name -location [list [expr {$x + $macro_width + $channel}] $macro_bottom] -orientation R0
   } else {

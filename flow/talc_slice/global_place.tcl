@@ -10,6 +10,23 @@ read_sdc_strict flow/talc_slice/func.sdc
 set_placement_rc
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+# macro row keep-out
+# The memories block M1 to M4, so no horizontal signal layer crosses the macro row, but the
+# placer's wire model does not know that. Left free, it spread the write data logic over
+# the pair channels, and the router laid those nets straight across the memories. A soft
+# blockage over the whole band keeps every cell in the logic strip, and still lets repair
+# and clock buffers land beside the memory pins later.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set keep_out [odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] [$core yMax]]
+$keep_out setSoft
+
 # placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 

@@ -14,8 +14,11 @@ estimate_parasitics -placement
 # repair
 # The shift enable is a constant in the functional SDC, so repair would leave its net of
 # 5,800 scan flops unbuffered. It is released for the electrical repair only.
+# Wires are capped at 100 um. With every cell in the logic strip, a net to a north pin
+# (test_so[9] among them) can run 200 um or more and reach the pin with over 600 ps of
+# slew, where no limit applies.
 unset_case_analysis [get_ports test_se]
-repair_design
+repair_design -max_wire_length 100
 set_case_analysis 0 [get_ports test_se]
 global_connect
 

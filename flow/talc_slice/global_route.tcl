@@ -1,0 +1,53 @@
+# Slice global route, with repair on its parasitics
+
+source flow/common/session.tcl
+source flow/common/checks.tcl
+source flow/talc_slice/corners.tcl
+
+read_corner_libraries
+read_db $env(BUILD_DIR)/6_cts.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc_strict flow/talc_slice/func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# routing layers
+# Signals stay on M2 to M5 and the clock on M4 and M5. M6 carries only the supply pins.
+set_routing_layers -signal M2-M5 -clock M4-M5
+# M2 and M3 keep the platform's 0.25, which leaves room to reach the cells' M1 pins. M4 and
+# M5 carry no cell pins, and the router already sees the M5 straps, so they keep 0.10. With
+# 0.25 on all four, 50 iterations still left 11 cells over capacity, 8 of them on M4.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
+
+# route
+pin_access
+global_route -congestion_report_file $env(BUILD_DIR)/7_1_congestion.rpt -congestion_iterations 50 -verbose
+
+# repair on routed estimates
+estimate_parasitics -global_routing
+report_corners
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_case_analysis [get_ports test_se]
+repair_timing -hold -hold_margin 15 -verbose
+set_case_analysis 0 [get_ports test_se]
+
+# reroute what repair moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $env(BUILD_DIR)/7_1_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# results
+estimate_parasitics -global_routing
+report_corners
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $env(BUILD_DIR)/7_1_global_route.odb
