@@ -316,12 +316,25 @@ The memories form one row along the slice's north edge as four mirrored
 pairs, 5 um below the core edge. The memories block M2 and M4, the only
 horizontal signal layers, and the corridor above them carries the nets that
 would otherwise have to cross the row (a quick global route overflowed by
-39,355 without it and 10,606 with it). In each pair the left memory is mirrored, so both memories' pins face a
-12 um channel that holds their collars and the pair's read muxes. A 12 um
-channel between the pin edge and the first pair leaves room for pin escape.
-The logic strip under the memory row holds the input registers and the egress
-path beside the pin edge, and the flow slots and search logic beside their
-pairs. The slice routes signals on M1 to M5.
+39,355 without it and 10,606 with it). In each pair the left memory is
+mirrored, so both memories' pins face a 15.5 um channel, and a 12 um channel
+between the pin edge and the first pair leaves room for pin escape. The first
+floorplan had 12 um pair channels and a 14 um strip east of the row. The
+channels were widened into that strip once every cell was kept out of the
+row band (below), because about 400 wires of each pair enter its channel.
+
+All logic sits in the strip under the memory row: the input registers and the
+egress path beside the pin edge, and the flow slots and search logic beside
+their pairs. A soft placement blockage covers the whole band from the row's
+bottom edge to the north core edge. Without it, placement put shared
+registers (the bank delay register, write data drivers, lane buffers) in the
+pair channels, and their nets ran straight across the memories, where no
+horizontal signal layer exists because the memories block M1 to M4 and M5 is
+vertical. A ten-pass global route read 10,102 overflows with the logic in the
+channels and 76 with the band kept clear and the channels widened. Only
+wires, and the repair, hold and clock buffers that the later stages place
+beside the memory pins, use the channels. The slice routes signals on M1 to
+M5.
 
 About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.24 um
 they need 116 um of the 143 um edge. ``clk`` sits at mid-height. The register,
