@@ -81,3 +81,11 @@ view, so they are estimates.
      - 0 (M2 to M7)
      - 0
      - 2,260 (spine cells)
+   * - ``talc_slice_route_1``
+     - detailed route, fill and GDS, ECO stopped (final database without it)
+     - -49.5
+     - -197
+     - +2.7
+     - 0 (M4 and M5 at 0.10)
+     - 2
+     - 16,024

@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Buffer removal is skipped. On the routed slice its slew estimate crashed the resizer
+# (signal 11 in Resizer::stitchTrees).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports test_se]
 repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports test_se]
@@ -61,13 +63,16 @@ puts "nets ripped up: $touched"
 global_route -end_incremental -congestion_report_file $env(BUILD_DIR)/8_1_congestion.rpt
 
 # route
-# A full detailed route takes about 20 minutes here, so it runs only when repair
-# changed something.
+# A detailed route takes about half an hour here, so it runs only when repair changed
+# something. Otherwise the route stage's violations stand.
 if {$touched} {
   detailed_route -output_drc $env(BUILD_DIR)/8_1_eco_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
 } else {
-  set violations 0
+  file copy -force $env(BUILD_DIR)/7_2_route_drc.rpt $env(BUILD_DIR)/8_1_eco_drc.rpt
+  set report [open $env(BUILD_DIR)/8_1_eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
 }
 puts "router violations: $violations"
 if {![design_is_routed]} {

@@ -7,8 +7,10 @@ read_db $env(BUILD_DIR)/8_1_eco.odb
 
 # fill
 # Every row is filled, as the deck wants. The fillers carry only the rails, so the routing
-# stands as it is.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# stands as it is. Each Vt flavour needs its own fillers, since a gap takes the implant of
+# the cells beside it.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies
