@@ -18,24 +18,25 @@ abstracts, the west pair mirrored, with the spine between them.
 
 Figures name the run that made them: bench figures come from `signoff run
 --only lock,design,bench,mutants` on commit 9802b5d, layout figures from the
-records in `runs/`. Nothing is signed off yet.
+records in `runs/` (timing there is the flow's own, not the sign-off
+command's). Nothing is signed off yet.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice +20.5 ps, top +72.7 ps at placement, ideal clocks | `talc_slice place 1`, `talc_fas place 1` |
-| Hold at FF | >= 0 with 8 ps uncertainty | not run (no clock tree yet) | |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice routed: -49.5 ps (10 endpoints), top routed on trial slice views: +7.4 ps; both with the flow's own extraction | `talc_slice route 1`, `talc_fas route 2` |
+| Hold at FF | >= 0 with 8 ps uncertainty | slice +2.7 ps, top +5.1 ps (func, mbist) and +1.0 ps (scan shift) | `talc_slice route 1`, `talc_fas route 2` |
 | Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
 | SRAM read to egress port | <= 9 cycles | 8 | bench `workload` |
 | Memory BIST on a netlist | <= 20,000 cycles | 5,148 to 5,205 on the synthesised netlists of both levels; final netlists not yet | `gatesim synth 1` |
-| Clock insertion, both levels | <= 595 ps | no tree yet | |
-| Clock skew, both levels | <= 100 ps | no tree yet | |
+| Clock insertion, both levels | <= 595 ps | estimated 554 ps on trial slice views; slice alone 228 to 337 ps | `talc_fas route 2`, `talc_slice route 1` |
+| Clock skew, both levels | <= 100 ps | slice alone 108.7 ps, over the limit; both levels estimated 124 ps | `talc_slice route 1`, `talc_fas route 2` |
 | Slice utilization | 52% | 52.2% | `talc_slice place 1` |
 | Channels between slices | <= 12 um | 11.6 um | `talc_fas place 1` |
-| SLVT share | <= 32% | slice 9.9%, spine 24% | place runs |
+| SLVT share | <= 32% | slice 9.4%, spine 18.8% after routing | `talc_slice route 1`, `talc_fas route 2` |
 | Static IR drop, per rail | <= 2.5% (1.0 slice, 1.5 top) | not analysed | |
-| SRAM path setup slack | >= 50 ps | writes >= 86.5 ps, reads >= 172.8 ps (estimate: typical-only SRAM view, ideal clock) | `talc_slice place 1` |
+| SRAM path setup slack | >= 50 ps | routed: write paths -14.9 ps, a miss (estimate: typical-only SRAM view) | `talc_slice route 1` |
 | Scan chain length | <= 700 flops | slice 484 to 485, spine 420 to 421 and 85 | place runs |
 | Slice cells (plan 23,000) | ceiling 46,000 | 31,128 cells and 8 macros after synthesis | `talc_slice place 1` |
 | Spine cells (plan 14,000) | ceiling 28,000 | 12,045 after synthesis | `talc_fas place 1` |
@@ -44,15 +45,20 @@ records in `runs/`. Nothing is signed off yet.
 ## Status
 
 Both levels are synthesised at full size (`DESCRIPTOR_DEPTH` 4) and placed
-on their designed floorplans. The clock trees, routing, GDS and the full
-sign-off runs are not done yet, so the design is not signed off. Open items
-are listed below, and misses of the sign-off command stand in
-`signoff/pending` with their figures:
+on their designed floorplans. The slice is routed to a GDS, and the top is
+routed to a filled database on views of a trial slice tree. Neither is closed,
+no full run of the sign-off command has been made, and the design is not
+signed off. Open:
 
+- slice: setup -49.5 ps at SS, memory write paths short of the 50 ps margin,
+  2 router markers at memory pins, clock skew 108.7 ps, 16 pins over the slew
+  limit; its ECO stage does not yet reroute locally;
+- top: to be rerun on the routed slice's views; one pin over the slew limit;
+  no GDS yet;
+- flat timing, IR drop, DRC, LVS and the memory test on the final netlists
+  are not run;
 - the slice is about 36% over the plan's cell estimate at the smallest
   accepted descriptor depth (see the plan, section Sizing);
-- a quick global route of the placed slice still overflows (about 9,800,
-  mostly M2 over the macros and in the pair channels);
 - the weaknesses listed in the plan, section Open weaknesses.
 
 The mutant draws catch 29 of 30 at the top and 28 of 30 in the slice, with
