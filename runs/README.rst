@@ -17,6 +17,30 @@ view, so they are estimates.
      - Overflow
      - DRC
      - Area (um\ :sup:`2`)
+   * - ``talc_slice_place_1``
+     - detailed placement, first floorplan
+     - +20.5 (ideal clock)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 15,668 (52.2% utilization)
+   * - ``talc_fas_place_1``
+     - detailed placement around placed-slice abstracts
+     - +72.7 (ideal clock)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,879 (spine cells)
+   * - ``gatesim_synth_1``
+     - bench on both synthesised netlists
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - memory test 5,148 to 5,205 cycles
    * - ``talc_slice_global_route_1``
      - global route trial, placement as committed
      - +20.5 (ideal clock)
