@@ -113,3 +113,11 @@ view, so they are estimates.
      - 0 (M4 and M5 at 0.10)
      - 2
      - 16,024
+   * - ``talc_slice_signoff_timing_1``
+     - sign-off command, timing group, on the routed slice
+     - -49.5 (9 endpoints)
+     - -154.7
+     - +9.4
+     - 0
+     - 2 (router)
+     - 16,024

@@ -18,13 +18,12 @@ abstracts, the west pair mirrored, with the spine between them.
 
 Figures name the run that made them: bench figures come from `signoff run
 --only lock,design,bench,mutants` on commit 9802b5d, layout figures from the
-records in `runs/` (timing there is the flow's own, not the sign-off
-command's). Nothing is signed off yet.
+records in `runs/`. Nothing is signed off yet.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice routed: -49.5 ps (10 endpoints), top routed on trial slice views: +7.4 ps; both with the flow's own extraction | `talc_slice route 1`, `talc_fas route 2` |
-| Hold at FF | >= 0 with 8 ps uncertainty | slice +2.7 ps, top +5.1 ps (func, mbist) and +1.0 ps (scan shift) | `talc_slice route 1`, `talc_fas route 2` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice routed: -49.5 ps on 9 endpoints (sign-off command, timing group); top routed on trial slice views: +7.4 ps (flow's own extraction) | `talc_slice signoff timing 1`, `talc_fas route 2` |
+| Hold at FF | >= 0 with 8 ps uncertainty | slice +9.4 ps (sign-off command), top +5.1 ps (func, mbist) and +1.0 ps (scan shift) | `talc_slice signoff timing 1`, `talc_fas route 2` |
 | Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
