@@ -121,3 +121,11 @@ view, so they are estimates.
      - 0
      - 2 (router)
      - 16,024
+   * - ``talc_fas_route_3``
+     - top detailed route on the routed slice's views, before ECO
+     - +32.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - see record

@@ -22,8 +22,8 @@ records in `runs/`. Nothing is signed off yet.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice routed: -49.5 ps on 9 endpoints (sign-off command, timing group); top routed on trial slice views: +7.4 ps (flow's own extraction) | `talc_slice signoff timing 1`, `talc_fas route 2` |
-| Hold at FF | >= 0 with 8 ps uncertainty | slice +9.4 ps (sign-off command), top +5.1 ps (func, mbist) and +1.0 ps (scan shift) | `talc_slice signoff timing 1`, `talc_fas route 2` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice routed: -49.5 ps on 9 endpoints (sign-off command, timing group); top routed on the routed slice's views: +32.0 ps before ECO (flow's own extraction) | `talc_slice signoff timing 1`, `talc_fas route 3` |
+| Hold at FF | >= 0 with 8 ps uncertainty | slice +9.4 ps (sign-off command), top +7.1 ps before ECO | `talc_slice signoff timing 1`, `talc_fas route 3` |
 | Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
@@ -45,14 +45,15 @@ records in `runs/`. Nothing is signed off yet.
 
 Both levels are synthesised at full size (`DESCRIPTOR_DEPTH` 4) and placed
 on their designed floorplans. The slice is routed to a GDS, and the top is
-routed to a filled database on views of a trial slice tree. Neither is closed,
+routed on the routed slice's views. Neither is closed,
 no full run of the sign-off command has been made, and the design is not
 signed off. Open:
 
 - slice: setup -49.5 ps at SS, memory write paths short of the 50 ps margin,
   2 router markers at memory pins, clock skew 108.7 ps, 16 pins over the slew
   limit; its ECO stage does not yet reroute locally;
-- top: to be rerun on the routed slice's views; one pin over the slew limit;
+- top: routed on the routed slice's views with no router marker, setup and
+  hold met before ECO, 56 slew and capacitance misses for the ECO stage;
   no GDS yet;
 - flat timing, IR drop, DRC, LVS and the memory test on the final netlists
   are not run;
