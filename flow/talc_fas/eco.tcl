@@ -152,8 +152,10 @@ foreach net $slow_nets {
 # Electrical and timing repair
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Sign-off read hold 6.3 ps worse than this stage's own extraction on a scan input into a slice (talc_fas
+# signoff 2), so hold is repaired to 12 ps.
 unset_case_analysis [get_ports test_se]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 set_case_analysis 0 [get_ports test_se]
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,8 @@ if {$::clock_tree_built} {
 }
 
 # Parasitics: extracted once routed, estimated before
+# extract_parasitics leaves the timer without them until its SPEF is read back. Without that, the SS view
+# gave the slice's tree 116 to 140 ps of insertion where sign-off reads 233 to 312 ps.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -45,6 +47,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $env(SLICE_VIEWS)/talc_slice_$view.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   set_placement_rc
   estimate_parasitics -placement
