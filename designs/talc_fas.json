@@ -63,7 +63,7 @@
       "+test=cutover",
       "+test=gap",
       "+test=nomatch",
-      "+test=forced,swap_twice",
+      "+test=forced,swap_twice,pending_room",
       "+test=race",
       "+test=drops",
       "+test=backpressure",

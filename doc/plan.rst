@@ -425,14 +425,15 @@ miss of the RTL as frozen.
        physical slot through both swaps, so the packet leaves intact.
    * - A packet arriving in a pending slot whose ring still holds words
        protected for a committed packet (just after a swap)
-     - ``pending_room``, run alone with ``+test=pending_room``
-     - Fails on every output. The slot's write pointer stays right behind
-       the unread packet, so the pending source's frame start is dropped
-       uncounted and the forced cutover to it is never taken. The fix moves
-       a cleared slot's write pointer to the end of the posted words, which
-       leaves at least 384 free words (one 9-bit register per slot, about
-       210 cells a slice). With it every run passes at both levels, and the
-       mutant draws meet their bars. It is not in the frozen RTL.
+     - ``pending_room``, in the ``forced`` run
+     - Failed on every output with the frozen RTL. The slot's write pointer
+       stayed right behind the unread packet, so the pending source's frame
+       start was dropped uncounted and the forced cutover to it was never
+       taken. The fix, the one RTL change after the freeze, moves a cleared
+       slot's write pointer to the end of the posted words, which leaves at
+       least 384 free words (one 9-bit register per slot, about 210 cells a
+       slice). With it every run passes at both levels, and the mutant draws
+       meet their bars.
    * - A source that stalls in mid-packet, or ``out_ready`` held low, while a
        memory test waits for the datapath to empty
      - ``bist_wait``, in the ``bist`` run
@@ -441,9 +442,7 @@ miss of the RTL as frozen.
        the test runs (interface specification, sections Ingress and Memory
        test). With a 6,083-cycle stall the test took 11,220 cycles in all.
 
-The ``pending_room`` case stays out of the run list until its fix lands,
-because coverage and mutants run only when every run passes. Even with the
-fix, a pending source that writes more than 384 words while the egress stays
+Even with the fix, a pending source that writes more than 384 words while the egress stays
 closed laps back to the committed packet, and no case covers that yet. The
 specification also cannot hold its capacity rule exactly here: a pending slot
 that keeps 384 words of new packets and a 128-word window while it holds up

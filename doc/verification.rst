@@ -348,16 +348,15 @@ The following is not checked, or only loosely:
   with another number there is not yet tested.
 * ``in_ready`` is checked against the 8-cycle bound after ``rst_n`` rises, not
   for the cycle in which it rises.
-* In the ``forced`` run, the design drops the packet that reaches a pending
-  slot while the slot still protects a committed packet, where the
-  specification keeps it (the plan, section Open weaknesses). The model cannot
-  tell whether that packet arrived before or after the swap, so it holds it as
-  open, and the run does not use the slot's contents afterwards. The
-  ``pending_room`` case (``+test=pending_room``) checks that packet's forced
-  cutover and fails on the frozen RTL. It is not in the run list, since a
-  failing run stops coverage and mutants.
-* ``swap_twice`` (in ``forced``) and ``bist_wait`` (in ``bist``) run after the
-  main case of their run, with a main reset between. ``bist_wait`` allows the
-  memory test 20,000 cycles plus the wait imposed at the ports.
+* In the ``forced`` run, the model cannot tell whether the packet that reaches
+  a pending slot just after a swap arrived before or after it, so it holds it
+  as open, and the main case does not use the slot's contents afterwards. The
+  ``pending_room`` case, in the same run, checks that packet's forced cutover
+  (the plan, section Open weaknesses). It failed on the frozen RTL and passes
+  since the RTL change that the README names.
+* ``swap_twice`` and ``pending_room`` (in ``forced``) and ``bist_wait`` (in
+  ``bist``) run after the main case of their run, with a main reset between.
+  ``bist_wait`` allows the memory test 20,000 cycles plus the wait imposed at
+  the ports.
 * Scan (``test_mode``, ``test_se``, ``test_si``, ``test_so``) is not exercised
   here. ``test_so`` is not checked.

@@ -39,6 +39,99 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
 
+# far registers
+# A leaf buffer can serve a register up to the cluster diameter away. On the layout of talc_slice
+# route 1, one leaf had two registers 39 and 49 um off and a dummy load beside the buffer, and
+# sign-off read 157.6 ps of clock slew at TT there (limit 60). 4,847 of the 4,852 registers
+# were within 25 um of their leaf. A register more than 20 um from its leaf buffer moves to the
+# leaf buffer nearest to it, which is level with its own in the tree.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} {
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found x y
+    lappend leaves [list [$output getNet] $x $y]
+  }
+}
+set reach [ord::microns_to_dbu 20]
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf net leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set nearest $net
+    set nearest_distance $distance
+    foreach other $leaves {
+      lassign $other other_net other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $nearest_distance} {
+        set nearest $other_net
+        set nearest_distance $other_distance
+      }
+    }
+    if {$nearest ne $net} {
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      puts [format "clock: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
+        [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    }
+  }
+}
+puts "clock: $moved registers moved to a nearer leaf"
+
+# A register that is still out of reach of every leaf gets a leaf buffer of its own beside it,
+# driven from the net above the nearest leaf, so that it stays level with the other leaves.
+# Registers within reach of such a buffer share it.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set own_leaves {}
+set own_index 0
+foreach leaf $leaves {
+  lassign $leaf net leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set target ""
+    foreach own $own_leaves {
+      lassign $own own_net own_x own_y
+      if {abs($x - $own_x) + abs($y - $own_y) <= $reach} {
+        set target $own_net
+        break
+      }
+    }
+    if {$target eq ""} {
+      set parent [[[$net getFirstOutput] getInst] findITerm A]
+      set buffer [odb::dbInst_create $block $leaf_master clkbuf_reach_$own_index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set target [odb::dbNet_create $block clknet_reach_$own_index]
+      $target setSigType CLOCK
+      [$buffer findITerm A] connect [$parent getNet]
+      [$buffer findITerm Y] connect $target
+      lappend own_leaves [list $target $x $y]
+      incr own_index
+    }
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "clock: %s from %s (%.1f um) to %s" [[$iterm getInst] getName] [$net getName] \
+      [ord::dbu_to_microns $distance] [$target getName]]
+  }
+}
+puts "clock: $own_index leaf buffers added for registers out of reach"
+
 # clock entry buffer
 # The clk pin is at mid-height of the west edge, up in the macro row band, and the root of
 # the tree lands in the middle of the strip. The port alone then drove about 30 fF of wire,

@@ -115,6 +115,7 @@ module talc_slice_slot
   logic                posted;
   logic [6:0]          posted_length;
   logic [8:0]          posted_start;
+  logic [8:0]          protect_end;
 
   // Stage two
   logic                commit_pending;
@@ -237,6 +238,12 @@ module talc_slice_slot
       commit_now = 1'b0;
       retire_now = 1'b0;
       storing_next = 1'b0;
+    end
+
+    // A cleared slot that still has posted words to read restarts right behind them. Its ring
+    // may be full up to those words, and a pending slot must find room for its next packet.
+    if (clear && unread_any) begin
+      write_pointer_next = protect_end;
     end
   end
 
@@ -396,6 +403,14 @@ module talc_slice_slot
   always_ff @(posedge clk) begin
     posted_length <= head_length;
     posted_start <= head_start;
+  end
+
+  // End of the last posted packet, so the unread words lie from protect_pointer up to it. No reset:
+  // it is read only while posted words are unread, and every post loads it first.
+  always_ff @(posedge clk) begin
+    if (posted) begin
+      protect_end <= posted_start + 9'(posted_length) + 9'd1;
+    end
   end
 
   assign unread_after_read = unread_words - 10'(read);

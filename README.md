@@ -52,15 +52,18 @@ From the outline check of `checks 2`, on the layouts of the frozen RTL.
 
 ## RTL freeze
 
-The RTL is frozen at commit 344c3ae, which is the RTL of the routed slice. A
+The RTL was frozen at commit 344c3ae, which is the RTL of the routed slice. A
 copy of the memory-facing registers at each memory was tried after the first
 full pass and withdrawn, since its layout did not route (`talc_slice route
 2`). The bench and model changes after the freeze add test cases only. A later
-RTL change needs a reason from a report, a review or a failing test. One such
-test is already known: `pending_room` (`+test=pending_room`) fails on the
-frozen RTL, since a pending slot that still protects a committed packet drops
-the next frame start uncounted. The plan, section Open weaknesses, gives the
-fix.
+RTL change needs a reason from a report, a review or a failing test.
+
+One change has been made since, for a failing test: `pending_room` failed on
+the frozen RTL, since a pending slot that still protects a committed packet
+dropped the next frame start uncounted. A cleared slot with unread words now
+restarts its write pointer behind them (one 9-bit register per slot, in
+`talc_slice_slot`). `pending_room` is in the `forced` run at both levels and
+passes. The plan, section Open weaknesses, keeps what the fix leaves open.
 
 ## Status
 
