@@ -31,17 +31,18 @@ ci-top: top-synth
 
 # Full sign-off from a clean checkout: the slice to GDS, then its whole run beside the slice's views
 # and the top to GDS, then the top's whole run and the project's own checks. The slice's run writes
-# its log to build/signoff/talc_slice.log, shown once it ends. It takes hours and runs outside CI.
+# its log to build/signoff/talc_slice.log, shown once it ends. Both runs record their figures in
+# runs/signoff.csv, to be committed with the run's record. It takes hours and runs outside CI.
 signoff:
 	status=0; \
 	$(MAKE) slice-final || status=1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/talc_slice.toml -j $(SIGNOFF_CORES) > build/signoff/talc_slice.log 2>&1 & slice_run=$$!; \
+	signoff run signoff/talc_slice.toml -j $(SIGNOFF_CORES) --record > build/signoff/talc_slice.log 2>&1 & slice_run=$$!; \
 	$(MAKE) slice-views FAS_SLICE_DB=$(SLICE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) top-final || status=1; \
 	wait $$slice_run || status=1; \
 	cat build/signoff/talc_slice.log; \
-	signoff run signoff/talc_fas.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/talc_fas.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -87,12 +87,10 @@ foreach leaf $leaves {
 }
 puts "clock: $moved registers moved to a nearer leaf"
 
-# A register that is still out of reach of every leaf gets a leaf buffer of its own beside it,
-# driven from the net above the nearest leaf, so that it stays level with the other leaves.
-# Registers within reach of such a buffer share it.
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set own_leaves {}
-set own_index 0
+# A register that is still out of reach of every leaf moves next to the nearest leaf buffer, and the
+# legalizer finds it a site there. A leaf buffer of its own would hang it one long wire below the
+# leaf level: the memory test address registers came 52 ps after the mean of the port registers so.
+set placed 0
 foreach leaf $leaves {
   lassign $leaf net leaf_x leaf_y
   foreach iterm [$net getITerms] {
@@ -104,33 +102,15 @@ foreach leaf $leaves {
     if {$distance <= $reach} {
       continue
     }
-    set target ""
-    foreach own $own_leaves {
-      lassign $own own_net own_x own_y
-      if {abs($x - $own_x) + abs($y - $own_y) <= $reach} {
-        set target $own_net
-        break
-      }
-    }
-    if {$target eq ""} {
-      set parent [[[$net getFirstOutput] getInst] findITerm A]
-      set buffer [odb::dbInst_create $block $leaf_master clkbuf_reach_$own_index]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set target [odb::dbNet_create $block clknet_reach_$own_index]
-      $target setSigType CLOCK
-      [$buffer findITerm A] connect [$parent getNet]
-      [$buffer findITerm Y] connect $target
-      lappend own_leaves [list $target $x $y]
-      incr own_index
-    }
-    $iterm disconnect
-    $iterm connect $target
-    puts [format "clock: %s from %s (%.1f um) to %s" [[$iterm getInst] getName] [$net getName] \
-      [ord::dbu_to_microns $distance] [$target getName]]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setLocation [expr {$inst_x + $leaf_x - $x}] [expr {$inst_y + $leaf_y - $y}]
+    incr placed
+    puts [format "clock: %s moved %.1f um to its leaf on %s" [$inst getName] [ord::dbu_to_microns $distance] \
+      [$net getName]]
   }
 }
-puts "clock: $own_index leaf buffers added for registers out of reach"
+puts "clock: $placed registers moved next to their leaf"
 
 # clock entry buffer
 # The clk pin is at mid-height of the west edge, up in the macro row band, and the root of

@@ -36,11 +36,13 @@ repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 [get_ports test_se]
 
 # slew after timing repair
-# Setup repair can take out the buffers that repair_design put on a long net. In talc_slice sign-off 3 the
-# memory enable, an INVx1 driving eight memories across 167 um, kept 632 ps at this stage and 526 ps
-# once routed. Extracted slews also came out up to 30% over this stage's on long nets, so the second
-# pass works to a 20% margin.
+# The resizer skips nets that case analysis holds constant, but sign-off judges their slew in every
+# mode. The memory enable, an INVx1 driving eight memories across 167 um under test_mode, kept 632 ps
+# at this stage and 526 ps once routed. So this pass runs with the test pins released. Extracted slews
+# also came out up to 30% over this stage's on long nets, so it works to a 20% margin.
+unset_case_analysis [get_ports {test_mode test_se}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode test_se}]
 
 # reroute what repair moved
 global_route -start_incremental
