@@ -39,9 +39,13 @@ The memory model ``fakeram_256x128`` replaces the kit's model. It writes whole
 words (the kit's ORs them in), gives read data after an edge with ``ce_in``
 high and a changing random value after an edge with ``ce_in`` low, so that
 stale read data shows. It records every access with its time for the latency
-figures, and it can hold one bit of one memory stuck. The memory is chosen by
-the bench and matched against the model's own path (``u_slice<S>`` and
-``u_memory<M>``). A planted fault is switched on once the datapath is held and
+figures. It can hold one bit of one memory stuck, or make one cell
+pattern-sensitive: bit ``J`` of word ``A`` then reads inverted while bit ``J``
+of words ``A - 1`` and ``A + 1`` and bits ``J - 1`` and ``J + 1`` of word ``A``
+all hold the opposite value. Of the two backgrounds of March C-, only the
+checkerboard sets up that neighbourhood, in its final read pass. The memory is
+chosen by the bench and matched against the model's own path (``u_slice<S>``
+and ``u_memory<M>``). A planted fault is switched on once the datapath is held and
 the egress has emptied, and off when ``in_ready`` rises again, so that only the
 memory test sees it.
 
@@ -157,10 +161,14 @@ Runs
        egress, one output of each slice fills its current ring exactly (32
        words committed to sending, then four packets of 120 words) and cuts
        over by force. The next packet of the new source reaches the slot that
-       still protects the committed packet, which must leave intact when the
-       egress opens. Four passes use every slot
+       still protects the committed packet. A new pending source then sends
+       five packets of 120 words. The cleared slot restarts right behind the
+       committed packet, so the fourth packet ends at its first word and the
+       fifth must not be stored. The committed packet must leave intact when
+       the egress opens. Four passes use every slot
      - forced cutover, a busy pending slot, sequence offset after a late
-       post, a committed packet in the new pending slot
+       post, a committed packet in the new pending slot, a pending ring that
+       wraps round to it
    * - ``race``
      - the pending source leads by a whole descriptor queue, and the next
        pending packet arrives 0 to 20 cycles after the current frame start, so
@@ -192,9 +200,10 @@ Runs
      - a memory test started during traffic, a second start write, stuck-at-1
        and stuck-at-0 bits in single memories with the egress stalling, then
        stuck bits in a random set of memories and then in the other memories,
-       each read back as the whole fail map. Done only after ``in_ready`` rises, cleared state (current source
-       invalid with its flow kept, ``arm`` and ``force`` clear) after a test,
-       first cutover after a memory test
+       then a pattern-sensitive cell in every memory, each read back as the
+       whole fail map. Done only after ``in_ready`` rises, cleared state
+       (current source invalid with its flow kept, ``arm`` and ``force``
+       clear) after a test, first cutover after a memory test
      - R4, memory test rules, ``bist_cycles``
    * - ``reset_main``
      - main reset of minimum length in mid-packet with ``in_valid`` held high,
@@ -282,22 +291,33 @@ survivors:
    * - the unread flag of a slot held clear, or the first-word protection
        test of a pending slot turned to the current role
      - the new pending slot stores a packet over the committed packet that it
-       still has to read
-     - ``forced``, committed packet in the new pending slot
+       still has to read. Since a cleared slot restarts behind its unread
+       words, this takes 480 words of a new pending source after the clear
+     - ``forced``, a pending ring that wraps round to a committed packet
+   * - the odd pattern bit of one collar inverted
+     - the solid background becomes stripes along the word and the
+       checkerboard becomes stripes along the addresses. Every stuck bit is
+       still found, but no cell ever has the opposite value in all four
+       neighbours, so a pattern-sensitive cell passes
+     - ``bist``, pattern-sensitive cell in every memory
 
-Three survivors of that draw change nothing that the ports can show. The
+Two survivors of that draw change nothing that the ports can show. The
 lane queue wait of the egress takes only bit 0 of the other lane's count, so
 it differs only when the other lane still has two packets to read at a grant.
-The scheduler grants a slice at most once in five cycles, the words are popped
-in grant order five ticks after the grant, and a lane reads at most three words
-ahead of its pops. A second unread packet in the other lane would need more
-words in flight than those five ticks carry, so it never occurs. A probe bound
-into the egress over all twelve runs found the other lane with two packets at
-none of 3,280 grants, including the grants at every tick at the end of
-``backpressure``. An inverted odd pattern bit in a collar changes the written
-and the expected word alike, so every stuck bit is still found. A collar that
-writes on a functional read overwrites a word that has just been read and is
-never read again.
+The lanes take the grants of a slice in turn, so the older of those two
+packets was granted three grants earlier. Word ``k`` of a packet pops
+``5 + k`` ticks after its grant and a lane reads at most three words ahead of
+its pops, so an ``n``-word packet has issued its last read ``n + 1`` ticks
+after its grant at the latest. The scheduler leaves ``n - 1`` ticks after an
+``n``-word grant empty, so the third grant after it comes ``n + 2`` ticks
+after it at the earliest (two one-word packets in between), and the packet has
+left the queue by then. A probe bound into the egress over all twelve runs
+found the other lane with two packets at none of 3,280 grants, including the
+grants at every tick at the end of ``backpressure``. A collar that writes on a
+functional read stores the data bus over the word that it reads. The memory
+returns the old word on a write (the kit's model does the same), so the read
+is unchanged, and a word that has been read is never read again before the
+slot writes it anew.
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,26 @@ module fakeram_256x128 (
         || talc_tb_pkg::fault_map[8 * slice_number + memory_number];
   endfunction
 
+  function automatic bit stuck();
+    return faulty() && talc_tb_pkg::fault_kind == talc_tb_pkg::FAULT_STUCK;
+  endfunction
+
+  // Neighbourhood fault, seen at a read of the victim word
+  function automatic bit sensitised(logic [7:0] address);
+    int a;
+    int j;
+    logic victim;
+    if (!faulty() || talc_tb_pkg::fault_kind != talc_tb_pkg::FAULT_NEIGHBOURHOOD)
+      return 1'b0;
+    a = talc_tb_pkg::fault_address;
+    j = talc_tb_pkg::fault_bit;
+    if (int'(address) != a)
+      return 1'b0;
+    victim = mem[a][j];
+    return mem[a - 1][j] === !victim && mem[a + 1][j] === !victim
+        && mem[a][j - 1] === !victim && mem[a][j + 1] === !victim;
+  endfunction
+
   // A write replaces the word, unlike the kit's model. After an idle edge rd_out changes to
   // a value that it did not hold, so that a design using stale read data fails.
   always @(posedge clk) begin
@@ -34,7 +54,7 @@ module fakeram_256x128 (
       if (we_in) begin
         logic [127:0] stored;
         stored = wd_in;
-        if (faulty())
+        if (stuck())
           stored[talc_tb_pkg::fault_bit] = talc_tb_pkg::fault_value;
         mem[addr_in] <= stored;
         rd_out <= mem[addr_in];
@@ -42,8 +62,10 @@ module fakeram_256x128 (
       end else begin
         logic [127:0] word;
         word = mem[addr_in];
-        if (faulty())
+        if (stuck())
           word[talc_tb_pkg::fault_bit] = talc_tb_pkg::fault_value;
+        if (sensitised(addr_in))
+          word[talc_tb_pkg::fault_bit] = !word[talc_tb_pkg::fault_bit];
         rd_out <= word;
         talc_tb_pkg::note_read($realtime, slice_number, memory_number, addr_in, word);
       end

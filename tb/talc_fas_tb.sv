@@ -1332,9 +1332,12 @@ module talc_fas_tb;
 
   // Behind a closed egress, one output of each slice fills its current ring exactly, and its
   // first packet is committed to sending before the rest arrive. A forced cutover then makes that
-  // slot pending, and the next packet of the new source must not be stored over the committed
-  // packet, which leaves when the egress opens. Two passes on each output use both slots.
+  // slot pending, and no packet of the new source or of a later pending source may be stored over
+  // the committed packet, which leaves when the egress opens. Two passes on each output use both
+  // slots.
   task automatic committed_packet_kept(talc_source pair[OUTPUTS][2]);
+    talc_source filler;
+    filler = new_source(83, 1, 120, 120, 16'($urandom), $urandom);
     for (int pass = 0; pass < 4; pass++) begin
       ready_mode = READY_LOW;
       wait_cycles(20);
@@ -1374,6 +1377,19 @@ module talc_fas_tb;
         next.words_max = 8;
         send(next.next(model));
       end
+      wait_ingress_idle();
+      wait_cycles(40);
+
+      // A new pending source restarts the slot right behind the committed packet. Four packets
+      // of 120 words bring it round to that packet's first word, where the fifth must not be
+      // stored.
+      for (int s = 0; s < 4; s++)
+        expect_register_cutover(2 * s + pass / 2, pair[2 * s + pass / 2][1 - pass % 2].flow,
+                                "a forced cutover with the egress closed");
+      for (int s = 0; s < 4; s++)
+        csr_write_register(output_address(2 * s + pass / 2, PENDING_SOURCE), 32'h100 | filler.flow);
+      repeat (5)
+        send(filler.next(model));
       wait_ingress_idle();
       wait_cycles(40);
 
@@ -1823,6 +1839,20 @@ module talc_fas_tb;
     fault_pending = 1'b1;
     run_memory_test(32'h1, fault_map | 32'h0000_0400, 1'b0, no_allowance);
     fault_enable = 1'b0;
+    fault_map = '0;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+
+    // A neighbourhood pattern-sensitive cell in every memory. Only the checkerboard background
+    // gives a cell the opposite value in all four neighbours, so every memory must fail.
+    fault_kind = FAULT_NEIGHBOURHOOD;
+    fault_map = '1;
+    fault_address = $urandom_range(254, 1);
+    fault_bit = $urandom_range(126, 1);
+    fault_pending = 1'b1;
+    run_memory_test(32'h1, 32'hFFFF_FFFF, 1'b0, no_allowance);
+    fault_enable = 1'b0;
+    fault_kind = FAULT_STUCK;
     fault_map = '0;
     for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 144 + o);

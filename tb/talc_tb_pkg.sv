@@ -15,14 +15,23 @@ package talc_tb_pkg;
   access_t reads[$];
   bit record_enable = 1'b0;
 
-  // Stuck bit planted in one memory, matched by the model against its own path, and
+  // Fault planted in one memory, matched by the model against its own path, and
   // optionally in every memory whose bit (8 * slice + memory) is set in fault_map
+  localparam int FAULT_STUCK = 0;
+  localparam int FAULT_NEIGHBOURHOOD = 1;
+
   bit fault_enable = 1'b0;
+  int fault_kind = FAULT_STUCK;
   int fault_slice = 0;
   int fault_memory = 0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
   bit [31:0] fault_map = '0;
+
+  // Neighbourhood pattern-sensitive cell: bit fault_bit of word fault_address reads inverted
+  // while the same bit of both adjacent words and both adjacent bits of its own word all hold
+  // the opposite value. Keep it off the array edges.
+  int fault_address = 1;
 
   // Slice and memory numbers from a hierarchical path such as
   // talc_fas_tb.dut.u_slice2.u_memory5.u_macro
