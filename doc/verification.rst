@@ -326,20 +326,23 @@ slot writes it anew.
      - All modules (bar 85%)
      - Control logic (bar 70%)
    * - slice
-     - 28 of 30
+     - 29 of 30
      - 19 of 20
    * - top level
      - 29 of 30
      - 20 of 20
 
 The survivor of the top-level draw holds the spine's running flag at 1, so
-the ingress and the register access may start a few cycles before the slices
-leave their reset. We found no case that shows this at the ports. After a
-main reset no slot is enabled until ``PENDING_SOURCE`` is written, so an early
-ingress word is stored nowhere in either design, and the frame start table and
-the ingress counters are in the spine, which is already running. A register
-request waits for the main reset to leave the ``reg_clk`` side and then
-crosses back, which takes longer than the slices' reset pipeline.
+the ingress and the register access start two cycles earlier after a main
+reset. ``in_ready`` then rises 6 cycles after ``rst_n`` instead of 8 (as the
+bench counts them), and a request held through the reset is taken two cycles
+earlier. The interface gives both a latest cycle and no earliest one, and we
+found no case that shows more at the ports. The slices leave their reset one
+cycle after the spine's own reset ends, so a word taken at the first chance
+reaches them three cycles after they are running, and a register access two
+cycles after. After a main reset no slot is enabled until ``PENDING_SOURCE``
+is written in any case, and the frame start table and the ingress counters are
+in the spine, which is already running.
 
 Limits
 ------
