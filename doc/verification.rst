@@ -336,9 +336,9 @@ The survivor of the top-level draw holds the spine's running flag at 1, so
 the ingress and the register access start two cycles earlier after a main
 reset. ``in_ready`` then rises 6 cycles after ``rst_n`` instead of 8 (as the
 bench counts them), and a request held through the reset is taken two cycles
-earlier. The interface gives both a latest cycle and no earliest one, and we
-found no case that shows more at the ports. The slices leave their reset one
-cycle after the spine's own reset ends, so a word taken at the first chance
+earlier. The interface sets a latest cycle for both and no earliest one, and we
+found no case that shows more at the ports. The slices leave their reset two
+cycles after the spine's own reset ends, so a word taken at the first chance
 reaches them three cycles after they are running, and a register access two
 cycles after. After a main reset no slot is enabled until ``PENDING_SOURCE``
 is written in any case, and the frame start table and the ingress counters are
