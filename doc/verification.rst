@@ -145,8 +145,12 @@ Runs
    * - ``nomatch``
      - a dead pending source, then the current flow with a wrong offset, with
        back-to-back packets of 40 words. The current output must lose no
-       packet (``OVERRUN_DROPS`` stays 0) and count one miss per frame
-     - R3
+       packet (``OVERRUN_DROPS`` stays 0) and count one miss per frame. Then
+       frames of three packets against a dead source with a wait limit of
+       100 cycles, on output 0 of two slices, one of which has cut over once
+       more. The frame start heads its slot at every descriptor in turn, and
+       each of the 7 or 8 frame ends must give a miss
+     - R3, search start at every head position
    * - ``forced``
      - forced cutovers that skip frame starts stored before the arm, and from a
        current source that stopped in mid-frame, on two outputs. Then eight
@@ -185,8 +189,13 @@ Runs
        After a main reset, ring overrun on every output from both slots:
        behind a closed egress the first packet of an output waits alone at the
        egress, so five packets of 120 words fill the ring before the
-       descriptor queue, and one of them is dropped in each slot
-     - drops table
+       descriptor queue, and one of them is dropped in each slot. Last,
+       outputs 1 and 6 each in both slots, after a main reset: a 128-word
+       packet in ring words 128 to 255 stops on the egress after its first
+       words, and three packets of 100 words must all be stored in front of
+       its unread words. 1,100 short packets before it take
+       ``MALFORMED_DROPS`` of output 6 past 1,024
+     - drops table, overrun while a packet is read
    * - ``backpressure``
      - stalls of 200 to 700 cycles and short random stalls with every output
        loaded, packets of 1 to 128 words, gaps on the ingress. Then one slice
@@ -266,7 +275,7 @@ Mutants
 Sign-off draws mutants at the top level and for the slice, where each mutant
 goes into all four slice copies. We answer a survivor with a bench case and
 never with a change to the design. These cases were added for the slice-level
-survivors:
+survivors, of the usual draw and of a second one with ``--seed 2``:
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +309,20 @@ survivors:
        still found, but no cell ever has the opposite value in all four
        neighbours, so a pattern-sensitive cell passes
      - ``bist``, pattern-sensitive cell in every memory
+   * - the search start reads the frame start flag of descriptor 0 or 1 for a
+       head at 2 or 3
+     - a frame end whose frame start heads the slot at descriptor 2 or 3
+       starts no search and counts no miss
+     - ``nomatch``, search start at every head position
+   * - bit 7 of the oldest unread word stuck at 0 once reads have started
+     - with a packet stopped on the egress in ring words 128 to 255, the slot
+       takes itself to be full 128 words early and drops a packet for room
+     - ``drops``, overrun while a packet is read
+   * - bit 10 of ``MALFORMED_DROPS`` stuck at 0
+     - the counter reads 76 after 1,100 drops
+     - ``drops``, 1,100 short packets
 
-Two survivors of that draw change nothing that the ports can show. The
+Two survivors of the usual slice draw change nothing that the ports can show. The
 lane queue wait of the egress takes only bit 0 of the other lane's count, so
 it differs only when the other lane still has two packets to read at a grant.
 The lanes take the grants of a slice in turn, so the older of those two
@@ -319,6 +340,25 @@ returns the old word on a write (the kit's model does the same), so the read
 is unchanged, and a word that has been read is never read again before the
 slot writes it anew.
 
+Three survivors of the second draw are left for the same reason:
+
+* The slot's flag for stored words without its descriptor count counts only
+  the unread words. It matters for the overrun test only when a slot without
+  unread words holds a whole ring, which takes four packets of 128 words and
+  so a full descriptor queue, which drops the next packet anyway. The room
+  test of a search then differs only below 128 free words, and two
+  descriptors hold at most 256 words, while three already make the room low.
+* The retire count of a pending slot without descriptor 3. The stored packets
+  lie back to back in arrival order, so a packet enters the 128 words ahead
+  of the write position only once 385 words are stored behind it. Three
+  other packets must then be stored, so the queue is full, and only the
+  oldest packet is in the window. With the count at 0 and the queue full,
+  the slot retires its oldest packet, which is the same one.
+* The borrow of the search target loaded outside the first search cycle. It
+  then comes from the offsets of one cycle earlier, which differ only when a
+  ``PENDING_OFFSET`` write lands in the cycle before the search starts. The
+  register port can't place a write on one cycle of ``clk``.
+
 .. list-table::
    :header-rows: 1
 
@@ -327,6 +367,9 @@ slot writes it anew.
      - Control logic (bar 70%)
    * - slice
      - 29 of 30
+     - 19 of 20
+   * - slice, ``--seed 2``
+     - 28 of 30
      - 19 of 20
    * - top level
      - 29 of 30

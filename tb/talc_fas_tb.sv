@@ -1203,6 +1203,52 @@ module talc_fas_tb;
     expect_register(output_address(5, MISSES), 32'd7, "MISSES of output 5");
     expect_register(output_address(5, CUTOVERS), 32'd1, "CUTOVERS of output 5");
     check_spine_counters();
+    misses_by_position();
+  endtask
+
+  // Frames of three packets against a dead pending source, on output 0 of two slices, one of
+  // which has cut over once more so that each slot plays. A frame start then heads its slot at
+  // every descriptor in turn, and every frame end must start a search that ends in a miss.
+  task automatic misses_by_position();
+    int outputs[2] = '{4, 6};
+    talc_source pair[$];
+    talc_source spare;
+    pair.push_back(new_source(66, 3, 4, 4, 16'($urandom), $urandom));
+    pair.push_back(new_source(67, 3, 4, 4, 16'($urandom), $urandom));
+    spare = new_source(68, 3, 4, 4, 16'($urandom), $urandom);
+    foreach (outputs[i])
+      set_pending(outputs[i], pair[i].flow, 1'b1, 32'd0);
+    foreach (pair[i])
+      send_frames(pair[i], 1);
+    wait_ingress_idle();
+    foreach (outputs[i])
+      wait_until_current(outputs[i], pair[i].flow);
+    arm_forced(6, spare.flow);
+    send_frames(spare, 2);
+    wait_ingress_idle();
+    wait_until_current(6, spare.flow);
+    pair[1] = spare;
+    drain();
+
+    foreach (outputs[i]) begin
+      csr_write_register(output_address(outputs[i], WAIT_LIMIT), 32'd100);
+      set_pending(outputs[i], 69, 1'b1, 32'd0);
+      csr_write_register(output_address(outputs[i], CUTOVER), 32'h1);
+    end
+    send_round(pair, 24, 150);
+    wait_ingress_idle();
+    wait_cycles(600);
+    foreach (outputs[i]) begin
+      int o;
+      o = outputs[i];
+      csr_write_register(output_address(o, CUTOVER), 32'h0);
+      if (model.outputs[o].misses.low < 7 || model.outputs[o].misses.low != model.outputs[o].misses.high)
+        fail($sformatf("output %0d miss count %0d to %0d, expected 7 or 8 exactly", o, model.outputs[o].misses.low,
+                       model.outputs[o].misses.high));
+    end
+    drain();
+    foreach (outputs[i])
+      check_output_registers(outputs[i]);
   endtask
 
   // ------------------------------------------------------------------ run: forced
@@ -1624,6 +1670,67 @@ module talc_fas_tb;
         fail($sformatf("output %0d dropped %0d packets for room, expected 2", o, model.outputs[o].overruns.low));
     end
     check_spine_counters();
+
+    overrun_while_reading(1, 0, 0);
+    overrun_while_reading(1, 1, 0);
+    overrun_while_reading(6, 0, 1100);
+    overrun_while_reading(6, 1, 0);
+    check_spine_counters();
+  endtask
+
+  // Ring overrun while the egress has stopped inside packet P, which the output has partly read.
+  // P lies in ring words 128 to 255, so the oldest unread word has bit 7 set, and three packets of
+  // 100 words fit in front of it with room to spare. With pass 1 the output cuts over once more,
+  // so that its other slot plays. Short packets before P take MALFORMED_DROPS past 1,024.
+  task automatic overrun_while_reading(int o, int pass, int short_packets);
+    talc_source x;
+    talc_source y;
+    talc_source playing;
+    talc_packet p;
+    main_reset(16);
+    x = new_source(100, 1, 8, 8, 16'($urandom), $urandom);
+    y = new_source(101, 1, 8, 8, 16'($urandom), $urandom);
+
+    // the first packet closes a frame, so the frame start takes ring words 8 to 127
+    playing = x;
+    set_pending(o, x.flow, 1'b1, 32'd0);
+    send(x.next(model));
+    x.words_min = 120;
+    x.words_max = 120;
+    send(x.next(model));
+    wait_ingress_idle();
+    wait_until_current(o, x.flow);
+    if (pass == 1) begin
+      arm_forced(o, y.flow);
+      send(y.next(model));
+      y.words_min = 120;
+      y.words_max = 120;
+      send(y.next(model));
+      wait_ingress_idle();
+      wait_until_current(o, y.flow);
+      playing = y;
+    end
+    drain();
+
+    for (int k = 0; k < short_packets; k++)
+      send(model.make_packet(playing.flow, 1, 8, 1'b1, playing.sequence_number, playing.timestamp));
+
+    playing.words_min = 128;
+    playing.words_max = 128;
+    p = playing.next(model);
+    send(p);
+    while (egress_packet != p)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    playing.words_min = 100;
+    playing.words_max = 100;
+    repeat (3)
+      send(playing.next(model));
+    wait_ingress_idle();
+    wait_cycles(50);
+    drain();
+    check_output_registers(o);
+    expect_register(output_address(o, OVERRUN_DROPS), 32'd0, $sformatf("OVERRUN_DROPS of output %0d", o));
   endtask
 
   // ------------------------------------------------------------------ run: backpressure
