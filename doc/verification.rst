@@ -387,8 +387,28 @@ cycles after. After a main reset no slot is enabled until ``PENDING_SOURCE``
 is written in any case, and the frame start table and the ingress counters are
 in the spine, which is already running.
 
-Limits
-------
+Design failures
+---------------
+
+The case below fails on the current RTL. It stays in the bench, run by
+``+test=malformed_room``, and is left out of the twelve default runs so that
+coverage and the mutant draws still run on passing benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+     - What happens
+   * - ``malformed_room``
+     - a malformed packet makes room at its first word like any other
+       (interface specification, section Drops)
+     - the pending slot of output 2 holds four frame starts of flow 41 when
+       a one-word packet of 8 bytes of that flow arrives, which must discard
+       the oldest. A matched search then targets that frame start. The
+       design has kept it and cuts over to it at cycle 697 (packet 4), where
+       a miss is due. The slot drops a first word of fewer than 12 bytes
+       before its room step, so such a packet makes no room
 
 The following is not checked, or only loosely:
 
@@ -399,9 +419,10 @@ The following is not checked, or only loosely:
   head waits for the egress. The ``drops`` run bounds the stored packets behind
   a closed egress to ``DESCRIPTOR_DEPTH`` or one more, and the ring to five or
   six packets of 88 words.
-* A malformed packet is assumed to make room in a pending slot at its first
-  word like any other. No run uses the contents of a pending slot after it
-  received a malformed packet.
+* A malformed packet makes room in a pending slot at its first word like any
+  other, in the model as in the interface. Only ``malformed_room`` uses the
+  contents of a pending slot after it received a malformed packet, and the
+  design fails it (see below).
 * A write of ``CUTOVER`` in the cycle in which a cutover completes, and a
   counter read in the cycle of its increment, cannot be timed from the ports.
 * A ``reg_rst_n`` pulse inside an access that the ``clk`` side had already

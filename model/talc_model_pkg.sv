@@ -525,45 +525,43 @@ package talc_model_pkg;
       int count_low;
       longint start;
       start = out.pending_position;
-      if (!(p.words == 1 && p.last_bytes < 12)) begin
-        foreach (out.pending_list[i]) begin
-          talc_entry old;
-          old = out.pending_list[i];
-          if (!old.discarded && start - old.position > RING_WORDS - MAX_WORDS) begin
-            old.discarded = 1;
-            old.discard_sure = 1;
-            old.discard_early = cycle + SLOT_MIN;
-            old.discard_late = cycle + SLOT_MAX;
-          end
+      foreach (out.pending_list[i]) begin
+        talc_entry old;
+        old = out.pending_list[i];
+        if (!old.discarded && start - old.position > RING_WORDS - MAX_WORDS) begin
+          old.discarded = 1;
+          old.discard_sure = 1;
+          old.discard_early = cycle + SLOT_MIN;
+          old.discard_late = cycle + SLOT_MAX;
         end
-        count_high = 0;
-        count_low = 0;
+      end
+      count_high = 0;
+      count_low = 0;
+      foreach (out.pending_list[i])
+        if (!out.pending_list[i].discarded) begin
+          count_high++;
+          if (out.pending_list[i].status == STORED)
+            count_low++;
+        end
+      if (count_high >= out.depth) begin
+        int first_index;
+        first_index = -1;
         foreach (out.pending_list[i])
-          if (!out.pending_list[i].discarded) begin
-            count_high++;
-            if (out.pending_list[i].status == STORED)
-              count_low++;
-          end
-        if (count_high >= out.depth) begin
-          int first_index;
-          first_index = -1;
+          if (first_index < 0 && !out.pending_list[i].discarded)
+            first_index = i;
+        out.pending_list[first_index].discarded = 1;
+        out.pending_list[first_index].discard_sure = 1;
+        out.pending_list[first_index].discard_early = cycle + SLOT_MIN;
+        out.pending_list[first_index].discard_late = cycle + SLOT_MAX;
+        if (out.pending_list[first_index].status == MAYBE && count_low >= out.depth) begin
           foreach (out.pending_list[i])
-            if (first_index < 0 && !out.pending_list[i].discarded)
-              first_index = i;
-          out.pending_list[first_index].discarded = 1;
-          out.pending_list[first_index].discard_sure = 1;
-          out.pending_list[first_index].discard_early = cycle + SLOT_MIN;
-          out.pending_list[first_index].discard_late = cycle + SLOT_MAX;
-          if (out.pending_list[first_index].status == MAYBE && count_low >= out.depth) begin
-            foreach (out.pending_list[i])
-              if (i > first_index && !out.pending_list[i].discarded && out.pending_list[i].status == STORED) begin
-                out.pending_list[i].discarded = 1;
-                out.pending_list[i].discard_sure = 0;
-                out.pending_list[i].discard_early = cycle + SLOT_MIN;
-                out.pending_list[i].discard_late = cycle + SLOT_MAX;
-                break;
-              end
-          end
+            if (i > first_index && !out.pending_list[i].discarded && out.pending_list[i].status == STORED) begin
+              out.pending_list[i].discarded = 1;
+              out.pending_list[i].discard_sure = 0;
+              out.pending_list[i].discard_early = cycle + SLOT_MIN;
+              out.pending_list[i].discard_late = cycle + SLOT_MAX;
+              break;
+            end
         end
       end
       e = new(p, status, start, cycle);

@@ -1243,8 +1243,8 @@ module talc_fas_tb;
       o = outputs[i];
       csr_write_register(output_address(o, CUTOVER), 32'h0);
       if (model.outputs[o].misses.low < 7 || model.outputs[o].misses.low != model.outputs[o].misses.high)
-        fail($sformatf("output %0d miss count %0d to %0d, expected 7 or 8 exactly", o, model.outputs[o].misses.low,
-                       model.outputs[o].misses.high));
+        fail($sformatf("output %0d miss count %0d to %0d, expected an exact count of 7 or more", o,
+                       model.outputs[o].misses.low, model.outputs[o].misses.high));
     end
     drain();
     foreach (outputs[i])
@@ -1731,6 +1731,45 @@ module talc_fas_tb;
     drain();
     check_output_registers(o);
     expect_register(output_address(o, OVERRUN_DROPS), 32'd0, $sformatf("OVERRUN_DROPS of output %0d", o));
+  endtask
+
+  // A short packet makes room in a pending slot like any other. The slot holds four frame starts,
+  // and a one-word packet of eight bytes follows, which must discard the oldest of them. A matched
+  // search with that frame start as its target must then end in a miss.
+  task automatic test_malformed_room();
+    talc_source a;
+    talc_source b;
+    bit [31:0] offset;
+    a = new_source(40, 1, 4, 4, 16'($urandom), $urandom);
+    b = new_source(41, 1, 4, 4, 16'($urandom), $urandom);
+    set_pending(2, a.flow, 1'b1, 32'd0);
+    send(a.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_until_current(2, a.flow);
+    drain();
+
+    // the first packet of b closes a frame, and the queue keeps the four frame starts after it
+    offset = a.timestamp - b.timestamp;
+    csr_write_register(output_address(2, WAIT_LIMIT), 32'd400);
+    set_pending(2, b.flow, 1'b1, offset);
+    repeat (5)
+      send(b.next(model));
+    send(model.make_packet(b.flow, 1, 8, 1'b1, b.sequence_number, b.timestamp));
+    wait_ingress_idle();
+    wait_cycles(20);
+
+    // the search target is the oldest of the four
+    csr_write_register(output_address(2, CUTOVER), 32'h1);
+    send(a.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(600);
+    csr_write_register(output_address(2, CUTOVER), 32'h0);
+    drain();
+    check_output_registers(2);
+    expect_register(output_address(2, MISSES), 32'd1, "MISSES of output 2");
+    expect_register(output_address(2, CUTOVERS), 32'd1, "CUTOVERS of output 2");
   endtask
 
   // ------------------------------------------------------------------ run: backpressure
@@ -2730,6 +2769,7 @@ module talc_fas_tb;
         "swap_twice": test_swap_twice();
         "pending_room": test_pending_room();
         "bist_wait": test_bist_wait();
+        "malformed_room": test_malformed_room();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end
