@@ -322,9 +322,10 @@ survivors, of the usual draw and of a second one with ``--seed 2``:
      - the counter reads 76 after 1,100 drops
      - ``drops``, 1,100 short packets
 
-Two survivors of the usual slice draw change nothing that the ports can show. The
-lane queue wait of the egress takes only bit 0 of the other lane's count, so
-it differs only when the other lane still has two packets to read at a grant.
+Two survivors of the usual slice draw change nothing that the ports can
+show. The lane queue wait of the egress takes only bit 0 of the other lane's
+count, so it differs only when the other lane still has two packets to read at
+a grant.
 The lanes take the grants of a slice in turn, so the older of those two
 packets was granted three grants earlier. Word ``k`` of a packet pops
 ``5 + k`` ticks after its grant and a lane reads at most three words ahead of
@@ -410,6 +411,9 @@ coverage and the mutant draws still run on passing benches.
        a miss is due. The slot drops a first word of fewer than 12 bytes
        before its room step, so such a packet makes no room
 
+Limits
+------
+
 The following is not checked, or only loosely:
 
 * The order of packets between outputs is checked for round robin only where
@@ -422,7 +426,7 @@ The following is not checked, or only loosely:
 * A malformed packet makes room in a pending slot at its first word like any
   other, in the model as in the interface. Only ``malformed_room`` uses the
   contents of a pending slot after it received a malformed packet, and the
-  design fails it (see below).
+  design fails it (see Design failures).
 * A write of ``CUTOVER`` in the cycle in which a cutover completes, and a
   counter read in the cycle of its increment, cannot be timed from the ports.
 * A ``reg_rst_n`` pulse inside an access that the ``clk`` side had already
