@@ -375,8 +375,11 @@ Three survivors of the second draw are left for the same reason:
    * - top level
      - 29 of 30
      - 20 of 20
+   * - top level, ``--seed 2``
+     - 26 of 30
+     - 16 of 20
 
-The survivor of the top-level draw holds the spine's running flag at 1, so
+The survivor of the usual top-level draw holds the spine's running flag at 1, so
 the ingress and the register access start two cycles earlier after a main
 reset. ``in_ready`` then rises 6 cycles after ``rst_n`` instead of 8 (as the
 bench counts them), and a request held through the reset is taken two cycles
@@ -387,6 +390,27 @@ reaches them three cycles after they are running, and a register access two
 cycles after. After a main reset no slot is enabled until ``PENDING_SOURCE``
 is written in any case, and the frame start table and the ingress counters are
 in the spine, which is already running.
+
+A second top-level draw with ``--seed 2`` catches 26 of 30 and 16 of 20, which
+passes both bars. Its eight survivors are not answered yet:
+
+* bit 16 of ``WAIT_LIMIT`` of output 5 stuck at 0 on reads. No run reads back
+  a wait limit of output 5 with bit 16 set.
+* the stale flag of the register port inverted
+* the clock of one port FIFO entry's clock gate inverted
+* bit 6 of the restart position behind unread words (slice 0, slot 1). A
+  restart 64 words early leaves the slot 32 words in front of its unread
+  packet, and ``pending_room`` sends frame starts of one and eight words
+  only.
+* the refused first word of a pending slot (slice 3, slot 0) in the logic of
+  the packet start alone, which looks unobservable
+* the carry of ``MALFORMED_DROPS`` of output 4 into its upper half, which
+  needs 65,536 drops
+* the settle wait of the memory test skipped, so the test starts four
+  cycles early
+* the marker of the tail descriptor of slice 1, slot 3 written in every
+  cycle. With a full queue the tail is the head, so an armed output with
+  four stored packets may see a wrong frame end.
 
 Design failures
 ---------------
