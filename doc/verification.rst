@@ -39,9 +39,13 @@ The memory model ``fakeram_256x128`` replaces the kit's model. It writes whole
 words (the kit's ORs them in), gives read data after an edge with ``ce_in``
 high and a changing random value after an edge with ``ce_in`` low, so that
 stale read data shows. It records every access with its time for the latency
-figures, and it can hold one bit of one memory stuck. The memory is chosen by
-the bench and matched against the model's own path (``u_slice<S>`` and
-``u_memory<M>``). A planted fault is switched on once the datapath is held and
+figures. It can hold one bit of one memory stuck, or make one cell
+pattern-sensitive: bit ``J`` of word ``A`` then reads inverted while bit ``J``
+of words ``A - 1`` and ``A + 1`` and bits ``J - 1`` and ``J + 1`` of word ``A``
+all hold the opposite value. Of the two backgrounds of March C-, only the
+checkerboard sets up that neighbourhood, in its final read pass. The memory is
+chosen by the bench and matched against the model's own path (``u_slice<S>``
+and ``u_memory<M>``). A planted fault is switched on once the datapath is held and
 the egress has emptied, and off when ``in_ready`` rises again, so that only the
 memory test sees it.
 
@@ -141,8 +145,12 @@ Runs
    * - ``nomatch``
      - a dead pending source, then the current flow with a wrong offset, with
        back-to-back packets of 40 words. The current output must lose no
-       packet (``OVERRUN_DROPS`` stays 0) and count one miss per frame
-     - R3
+       packet (``OVERRUN_DROPS`` stays 0) and count one miss per frame. Then
+       frames of three packets against a dead source with a wait limit of
+       100 cycles, on output 0 of two slices, one of which has cut over once
+       more. The frame start heads its slot at every descriptor in turn, and
+       each of the 7 or 8 frame ends must give a miss
+     - R3, search start at every head position
    * - ``forced``
      - forced cutovers that skip frame starts stored before the arm, and from a
        current source that stopped in mid-frame, on two outputs. Then eight
@@ -157,10 +165,14 @@ Runs
        egress, one output of each slice fills its current ring exactly (32
        words committed to sending, then four packets of 120 words) and cuts
        over by force. The next packet of the new source reaches the slot that
-       still protects the committed packet, which must leave intact when the
-       egress opens. Four passes use every slot
+       still protects the committed packet. A new pending source then sends
+       five packets of 120 words. The cleared slot restarts right behind the
+       committed packet, so the fourth packet ends at its first word and the
+       fifth must not be stored. The committed packet must leave intact when
+       the egress opens. Four passes use every slot
      - forced cutover, a busy pending slot, sequence offset after a late
-       post, a committed packet in the new pending slot
+       post, a committed packet in the new pending slot, a pending ring that
+       wraps round to it
    * - ``race``
      - the pending source leads by a whole descriptor queue, and the next
        pending packet arrives 0 to 20 cycles after the current frame start, so
@@ -177,8 +189,13 @@ Runs
        After a main reset, ring overrun on every output from both slots:
        behind a closed egress the first packet of an output waits alone at the
        egress, so five packets of 120 words fill the ring before the
-       descriptor queue, and one of them is dropped in each slot
-     - drops table
+       descriptor queue, and one of them is dropped in each slot. Last,
+       outputs 1 and 6 each in both slots, after a main reset: a 128-word
+       packet in ring words 128 to 255 stops on the egress after its first
+       words, and three packets of 100 words must all be stored in front of
+       its unread words. 1,100 short packets before it take
+       ``MALFORMED_DROPS`` of output 6 past 1,024
+     - drops table, overrun while a packet is read
    * - ``backpressure``
      - stalls of 200 to 700 cycles and short random stalls with every output
        loaded, packets of 1 to 128 words, gaps on the ingress. Then one slice
@@ -192,9 +209,10 @@ Runs
      - a memory test started during traffic, a second start write, stuck-at-1
        and stuck-at-0 bits in single memories with the egress stalling, then
        stuck bits in a random set of memories and then in the other memories,
-       each read back as the whole fail map. Done only after ``in_ready`` rises, cleared state (current source
-       invalid with its flow kept, ``arm`` and ``force`` clear) after a test,
-       first cutover after a memory test
+       then a pattern-sensitive cell in every memory, each read back as the
+       whole fail map. Done only after ``in_ready`` rises, cleared state
+       (current source invalid with its flow kept, ``arm`` and ``force``
+       clear) after a test, first cutover after a memory test
      - R4, memory test rules, ``bist_cycles``
    * - ``reset_main``
      - main reset of minimum length in mid-packet with ``in_valid`` held high,
@@ -257,7 +275,7 @@ Mutants
 Sign-off draws mutants at the top level and for the slice, where each mutant
 goes into all four slice copies. We answer a survivor with a bench case and
 never with a change to the design. These cases were added for the slice-level
-survivors:
+survivors, of the usual draw and of a second one with ``--seed 2``:
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +300,65 @@ survivors:
    * - the unread flag of a slot held clear, or the first-word protection
        test of a pending slot turned to the current role
      - the new pending slot stores a packet over the committed packet that it
-       still has to read
-     - ``forced``, committed packet in the new pending slot
+       still has to read. Since a cleared slot restarts behind its unread
+       words, this takes 480 words of a new pending source after the clear
+     - ``forced``, a pending ring that wraps round to a committed packet
+   * - the odd pattern bit of one collar inverted
+     - the solid background becomes stripes along the word and the
+       checkerboard becomes stripes along the addresses. Every stuck bit is
+       still found, but no cell ever has the opposite value in all four
+       neighbours, so a pattern-sensitive cell passes
+     - ``bist``, pattern-sensitive cell in every memory
+   * - the search start reads the frame start flag of descriptor 0 or 1 for a
+       head at 2 or 3
+     - a frame end whose frame start heads the slot at descriptor 2 or 3
+       starts no search and counts no miss
+     - ``nomatch``, search start at every head position
+   * - bit 7 of the oldest unread word stuck at 0 once reads have started
+     - with a packet stopped on the egress in ring words 128 to 255, the slot
+       takes itself to be full 128 words early and drops a packet for room
+     - ``drops``, overrun while a packet is read
+   * - bit 10 of ``MALFORMED_DROPS`` stuck at 0
+     - the counter reads 76 after 1,100 drops
+     - ``drops``, 1,100 short packets
 
-Three survivors of that draw change nothing that the ports can show. The
-lane queue wait of the egress takes only bit 0 of the other lane's count, so
-it differs only when the other lane still has two packets to read at a grant.
-The scheduler grants a slice at most once in five cycles, the words are popped
-in grant order five ticks after the grant, and a lane reads at most three words
-ahead of its pops. A second unread packet in the other lane would need more
-words in flight than those five ticks carry, so it never occurs. A probe bound
-into the egress over all twelve runs found the other lane with two packets at
-none of 3,280 grants, including the grants at every tick at the end of
-``backpressure``. An inverted odd pattern bit in a collar changes the written
-and the expected word alike, so every stuck bit is still found. A collar that
-writes on a functional read overwrites a word that has just been read and is
-never read again.
+Two survivors of the usual slice draw change nothing that the ports can
+show. The lane queue wait of the egress takes only bit 0 of the other lane's
+count, so it differs only when the other lane still has two packets to read at
+a grant.
+The lanes take the grants of a slice in turn, so the older of those two
+packets was granted three grants earlier. Word ``k`` of a packet pops
+``5 + k`` ticks after its grant and a lane reads at most three words ahead of
+its pops, so an ``n``-word packet has issued its last read ``n + 1`` ticks
+after its grant at the latest. The scheduler leaves ``n - 1`` ticks after an
+``n``-word grant empty, so the third grant after it comes ``n + 2`` ticks
+after it at the earliest (two one-word packets in between), and the packet has
+left the queue by then. A probe bound into the egress over all twelve runs
+found the other lane with two packets at none of 3,280 grants, including the
+grants at every tick at the end of ``backpressure``. A collar that writes on a
+functional read stores the data bus over the word that it reads. The memory
+returns the old word on a write (the kit's model does the same), so the read
+is unchanged, and a word that has been read is never read again before the
+slot writes it anew.
+
+Three survivors of the second draw are left for the same reason:
+
+* The slot's flag for stored words without its descriptor count counts only
+  the unread words. It matters for the overrun test only when a slot without
+  unread words holds a whole ring, which takes four packets of 128 words and
+  so a full descriptor queue, which drops the next packet anyway. The room
+  test of a search then differs only below 128 free words, and two
+  descriptors hold at most 256 words, while three already make the room low.
+* The retire count of a pending slot without descriptor 3. The stored packets
+  lie back to back in arrival order, so a packet enters the 128 words ahead
+  of the write position only once 385 words are stored behind it. Three
+  other packets must then be stored, so the queue is full, and only the
+  oldest packet is in the window. With the count at 0 and the queue full,
+  the slot retires its oldest packet, which is the same one.
+* The borrow of the search target loaded outside the first search cycle. It
+  then comes from the offsets of one cycle earlier, which differ only when a
+  ``PENDING_OFFSET`` write lands in the cycle before the search starts. The
+  register port can't place a write on one cycle of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -306,20 +367,73 @@ never read again.
      - All modules (bar 85%)
      - Control logic (bar 70%)
    * - slice
+     - 29 of 30
+     - 19 of 20
+   * - slice, ``--seed 2``
      - 28 of 30
      - 19 of 20
    * - top level
      - 29 of 30
      - 20 of 20
+   * - top level, ``--seed 2``
+     - 26 of 30
+     - 16 of 20
 
-The survivor of the top-level draw holds the spine's running flag at 1, so
-the ingress and the register access may start a few cycles before the slices
-leave their reset. We found no case that shows this at the ports. After a
-main reset no slot is enabled until ``PENDING_SOURCE`` is written, so an early
-ingress word is stored nowhere in either design, and the frame start table and
-the ingress counters are in the spine, which is already running. A register
-request waits for the main reset to leave the ``reg_clk`` side and then
-crosses back, which takes longer than the slices' reset pipeline.
+The survivor of the usual top-level draw holds the spine's running flag at 1, so
+the ingress and the register access start two cycles earlier after a main
+reset. ``in_ready`` then rises 6 cycles after ``rst_n`` instead of 8 (as the
+bench counts them), and a request held through the reset is taken two cycles
+earlier. The interface sets a latest cycle for both and no earliest one, and we
+found no case that shows more at the ports. The slices leave their reset two
+cycles after the spine's own reset ends, so a word taken at the first chance
+reaches them three cycles after they are running, and a register access two
+cycles after. After a main reset no slot is enabled until ``PENDING_SOURCE``
+is written in any case, and the frame start table and the ingress counters are
+in the spine, which is already running.
+
+A second top-level draw with ``--seed 2`` catches 26 of 30 and 16 of 20, which
+passes both bars. Its eight survivors are not answered yet:
+
+* bit 16 of ``WAIT_LIMIT`` of output 5 stuck at 0 on reads. No run reads back
+  a wait limit of output 5 with bit 16 set.
+* the stale flag of the register port inverted
+* the clock of one port FIFO entry's clock gate inverted
+* bit 6 of the restart position behind unread words (slice 0, slot 1). A
+  restart 64 words early leaves the slot 32 words in front of its unread
+  packet, and ``pending_room`` sends frame starts of one and eight words
+  only.
+* the refused first word of a pending slot (slice 3, slot 0) in the logic of
+  the packet start alone, which looks unobservable
+* the carry of ``MALFORMED_DROPS`` of output 4 into its upper half, which
+  needs 65,536 drops
+* the settle wait of the memory test skipped, so the test starts four
+  cycles early
+* the marker of the tail descriptor of slice 1, slot 3 written in every
+  cycle. With a full queue the tail is the head, so an armed output with
+  four stored packets may see a wrong frame end.
+
+Design failures
+---------------
+
+The case below fails on the current RTL. It stays in the bench, run by
+``+test=malformed_room``, and is left out of the twelve default runs so that
+coverage and the mutant draws still run on passing benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+     - What happens
+   * - ``malformed_room``
+     - a malformed packet makes room at its first word like any other
+       (interface specification, section Drops)
+     - the pending slot of output 2 holds four frame starts of flow 41 when
+       a one-word packet of 8 bytes of that flow arrives, which must discard
+       the oldest. A matched search then targets that frame start. The
+       design has kept it and cuts over to it at cycle 697 (packet 4), where
+       a miss is due. The slot drops a first word of fewer than 12 bytes
+       before its room step, so such a packet makes no room
 
 Limits
 ------
@@ -333,9 +447,10 @@ The following is not checked, or only loosely:
   head waits for the egress. The ``drops`` run bounds the stored packets behind
   a closed egress to ``DESCRIPTOR_DEPTH`` or one more, and the ring to five or
   six packets of 88 words.
-* A malformed packet is assumed to make room in a pending slot at its first
-  word like any other. No run uses the contents of a pending slot after it
-  received a malformed packet.
+* A malformed packet makes room in a pending slot at its first word like any
+  other, in the model as in the interface. Only ``malformed_room`` uses the
+  contents of a pending slot after it received a malformed packet, and the
+  design fails it (see Design failures).
 * A write of ``CUTOVER`` in the cycle in which a cutover completes, and a
   counter read in the cycle of its increment, cannot be timed from the ports.
 * A ``reg_rst_n`` pulse inside an access that the ``clk`` side had already

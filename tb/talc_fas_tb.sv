@@ -1203,6 +1203,52 @@ module talc_fas_tb;
     expect_register(output_address(5, MISSES), 32'd7, "MISSES of output 5");
     expect_register(output_address(5, CUTOVERS), 32'd1, "CUTOVERS of output 5");
     check_spine_counters();
+    misses_by_position();
+  endtask
+
+  // Frames of three packets against a dead pending source, on output 0 of two slices, one of
+  // which has cut over once more so that each slot plays. A frame start then heads its slot at
+  // every descriptor in turn, and every frame end must start a search that ends in a miss.
+  task automatic misses_by_position();
+    int outputs[2] = '{4, 6};
+    talc_source pair[$];
+    talc_source spare;
+    pair.push_back(new_source(66, 3, 4, 4, 16'($urandom), $urandom));
+    pair.push_back(new_source(67, 3, 4, 4, 16'($urandom), $urandom));
+    spare = new_source(68, 3, 4, 4, 16'($urandom), $urandom);
+    foreach (outputs[i])
+      set_pending(outputs[i], pair[i].flow, 1'b1, 32'd0);
+    foreach (pair[i])
+      send_frames(pair[i], 1);
+    wait_ingress_idle();
+    foreach (outputs[i])
+      wait_until_current(outputs[i], pair[i].flow);
+    arm_forced(6, spare.flow);
+    send_frames(spare, 2);
+    wait_ingress_idle();
+    wait_until_current(6, spare.flow);
+    pair[1] = spare;
+    drain();
+
+    foreach (outputs[i]) begin
+      csr_write_register(output_address(outputs[i], WAIT_LIMIT), 32'd100);
+      set_pending(outputs[i], 69, 1'b1, 32'd0);
+      csr_write_register(output_address(outputs[i], CUTOVER), 32'h1);
+    end
+    send_round(pair, 24, 150);
+    wait_ingress_idle();
+    wait_cycles(600);
+    foreach (outputs[i]) begin
+      int o;
+      o = outputs[i];
+      csr_write_register(output_address(o, CUTOVER), 32'h0);
+      if (model.outputs[o].misses.low < 7 || model.outputs[o].misses.low != model.outputs[o].misses.high)
+        fail($sformatf("output %0d miss count %0d to %0d, expected an exact count of 7 or more", o,
+                       model.outputs[o].misses.low, model.outputs[o].misses.high));
+    end
+    drain();
+    foreach (outputs[i])
+      check_output_registers(outputs[i]);
   endtask
 
   // ------------------------------------------------------------------ run: forced
@@ -1332,9 +1378,12 @@ module talc_fas_tb;
 
   // Behind a closed egress, one output of each slice fills its current ring exactly, and its
   // first packet is committed to sending before the rest arrive. A forced cutover then makes that
-  // slot pending, and the next packet of the new source must not be stored over the committed
-  // packet, which leaves when the egress opens. Two passes on each output use both slots.
+  // slot pending, and no packet of the new source or of a later pending source may be stored over
+  // the committed packet, which leaves when the egress opens. Two passes on each output use both
+  // slots.
   task automatic committed_packet_kept(talc_source pair[OUTPUTS][2]);
+    talc_source filler;
+    filler = new_source(83, 1, 120, 120, 16'($urandom), $urandom);
     for (int pass = 0; pass < 4; pass++) begin
       ready_mode = READY_LOW;
       wait_cycles(20);
@@ -1374,6 +1423,19 @@ module talc_fas_tb;
         next.words_max = 8;
         send(next.next(model));
       end
+      wait_ingress_idle();
+      wait_cycles(40);
+
+      // A new pending source restarts the slot right behind the committed packet. Four packets
+      // of 120 words bring it round to that packet's first word, where the fifth must not be
+      // stored.
+      for (int s = 0; s < 4; s++)
+        expect_register_cutover(2 * s + pass / 2, pair[2 * s + pass / 2][1 - pass % 2].flow,
+                                "a forced cutover with the egress closed");
+      for (int s = 0; s < 4; s++)
+        csr_write_register(output_address(2 * s + pass / 2, PENDING_SOURCE), 32'h100 | filler.flow);
+      repeat (5)
+        send(filler.next(model));
       wait_ingress_idle();
       wait_cycles(40);
 
@@ -1608,6 +1670,106 @@ module talc_fas_tb;
         fail($sformatf("output %0d dropped %0d packets for room, expected 2", o, model.outputs[o].overruns.low));
     end
     check_spine_counters();
+
+    overrun_while_reading(1, 0, 0);
+    overrun_while_reading(1, 1, 0);
+    overrun_while_reading(6, 0, 1100);
+    overrun_while_reading(6, 1, 0);
+    check_spine_counters();
+  endtask
+
+  // Ring overrun while the egress has stopped inside packet P, which the output has partly read.
+  // P lies in ring words 128 to 255, so the oldest unread word has bit 7 set, and three packets of
+  // 100 words fit in front of it with room to spare. With pass 1 the output cuts over once more,
+  // so that its other slot plays. Short packets before P take MALFORMED_DROPS past 1,024.
+  task automatic overrun_while_reading(int o, int pass, int short_packets);
+    talc_source x;
+    talc_source y;
+    talc_source playing;
+    talc_packet p;
+    main_reset(16);
+    x = new_source(100, 1, 8, 8, 16'($urandom), $urandom);
+    y = new_source(101, 1, 8, 8, 16'($urandom), $urandom);
+
+    // the first packet closes a frame, so the frame start takes ring words 8 to 127
+    playing = x;
+    set_pending(o, x.flow, 1'b1, 32'd0);
+    send(x.next(model));
+    x.words_min = 120;
+    x.words_max = 120;
+    send(x.next(model));
+    wait_ingress_idle();
+    wait_until_current(o, x.flow);
+    if (pass == 1) begin
+      arm_forced(o, y.flow);
+      send(y.next(model));
+      y.words_min = 120;
+      y.words_max = 120;
+      send(y.next(model));
+      wait_ingress_idle();
+      wait_until_current(o, y.flow);
+      playing = y;
+    end
+    drain();
+
+    for (int k = 0; k < short_packets; k++)
+      send(model.make_packet(playing.flow, 1, 8, 1'b1, playing.sequence_number, playing.timestamp));
+
+    playing.words_min = 128;
+    playing.words_max = 128;
+    p = playing.next(model);
+    send(p);
+    while (egress_packet != p)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    playing.words_min = 100;
+    playing.words_max = 100;
+    repeat (3)
+      send(playing.next(model));
+    wait_ingress_idle();
+    wait_cycles(50);
+    drain();
+    check_output_registers(o);
+    expect_register(output_address(o, OVERRUN_DROPS), 32'd0, $sformatf("OVERRUN_DROPS of output %0d", o));
+  endtask
+
+  // A short packet makes room in a pending slot like any other. The slot holds four frame starts,
+  // and a one-word packet of eight bytes follows, which must discard the oldest of them. A matched
+  // search with that frame start as its target must then end in a miss.
+  task automatic test_malformed_room();
+    talc_source a;
+    talc_source b;
+    bit [31:0] offset;
+    a = new_source(40, 1, 4, 4, 16'($urandom), $urandom);
+    b = new_source(41, 1, 4, 4, 16'($urandom), $urandom);
+    set_pending(2, a.flow, 1'b1, 32'd0);
+    send(a.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_until_current(2, a.flow);
+    drain();
+
+    // the first packet of b closes a frame, and the queue keeps the four frame starts after it
+    offset = a.timestamp - b.timestamp;
+    csr_write_register(output_address(2, WAIT_LIMIT), 32'd400);
+    set_pending(2, b.flow, 1'b1, offset);
+    repeat (5)
+      send(b.next(model));
+    send(model.make_packet(b.flow, 1, 8, 1'b1, b.sequence_number, b.timestamp));
+    wait_ingress_idle();
+    wait_cycles(20);
+
+    // the search target is the oldest of the four
+    csr_write_register(output_address(2, CUTOVER), 32'h1);
+    send(a.next(model));
+    send(a.next(model));
+    wait_ingress_idle();
+    wait_cycles(600);
+    csr_write_register(output_address(2, CUTOVER), 32'h0);
+    drain();
+    check_output_registers(2);
+    expect_register(output_address(2, MISSES), 32'd1, "MISSES of output 2");
+    expect_register(output_address(2, CUTOVERS), 32'd1, "CUTOVERS of output 2");
   endtask
 
   // ------------------------------------------------------------------ run: backpressure
@@ -1823,6 +1985,20 @@ module talc_fas_tb;
     fault_pending = 1'b1;
     run_memory_test(32'h1, fault_map | 32'h0000_0400, 1'b0, no_allowance);
     fault_enable = 1'b0;
+    fault_map = '0;
+    for (int o = 0; o < OUTPUTS; o++)
+      wait_until_current(o, 144 + o);
+
+    // A neighbourhood pattern-sensitive cell in every memory. Only the checkerboard background
+    // gives a cell the opposite value in all four neighbours, so every memory must fail.
+    fault_kind = FAULT_NEIGHBOURHOOD;
+    fault_map = '1;
+    fault_address = $urandom_range(254, 1);
+    fault_bit = $urandom_range(126, 1);
+    fault_pending = 1'b1;
+    run_memory_test(32'h1, 32'hFFFF_FFFF, 1'b0, no_allowance);
+    fault_enable = 1'b0;
+    fault_kind = FAULT_STUCK;
     fault_map = '0;
     for (int o = 0; o < OUTPUTS; o++)
       wait_until_current(o, 144 + o);
@@ -2593,6 +2769,7 @@ module talc_fas_tb;
         "swap_twice": test_swap_twice();
         "pending_room": test_pending_room();
         "bist_wait": test_bist_wait();
+        "malformed_room": test_malformed_room();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end
