@@ -3,10 +3,14 @@ include = "signoff/talc_slice.limits.toml"
 design = "designs/talc_slice.json"
 patience = 3
 
+# Build folder, which a run can point elsewhere with -D
+[vars]
+slice_build = "build/talc_slice"
+
 [files]
-synth = "build/talc_slice/1_synth.v"
-odb = "build/talc_slice/6_final.odb"
-gds = "build/talc_slice/6_final.gds"
+synth = "$slice_build/1_synth.v"
+odb = "$slice_build/6_final.odb"
+gds = "$slice_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -29,10 +29,15 @@ $(SLICE_BUILD)/7_1_global_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/glob
 $(SLICE_BUILD)/7_2_route.odb: $(SLICE_BUILD)/7_1_global_route.odb $(SLICE_FLOW)/route.tcl
 	$(call slice_stage,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/7_2_route.log)
 
-$(SLICE_BUILD)/7_2_route.spef: $(SLICE_BUILD)/7_2_route.odb $(SLICE_FLOW)/extract.tcl
-	$(call slice_stage,$(SLICE_FLOW)/extract.tcl,$(SLICE_BUILD)/7_2_extract.log)
+# Extraction, routing ECO, extraction again, then the Vt-swap ECO
+$(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb $(SLICE_FLOW)/extract.tcl
+	STAGE=$* $(call slice_stage,$(SLICE_FLOW)/extract.tcl,$(SLICE_BUILD)/$*_extract.log)
 
-$(SLICE_BUILD)/8_1_eco.odb: $(SLICE_BUILD)/7_2_route.odb $(SLICE_BUILD)/7_2_route.spef $(SLICE_FLOW)/eco.tcl \
+$(SLICE_BUILD)/7_3_eco.odb: $(SLICE_BUILD)/7_2_route.odb $(SLICE_BUILD)/7_2_route.spef $(SLICE_FLOW)/eco_route.tcl \
+  $(SLICE_BACK_COMMON)
+	ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco $(call slice_stage,$(SLICE_FLOW)/eco_route.tcl,$(SLICE_BUILD)/7_3_eco.log)
+
+$(SLICE_BUILD)/8_1_eco.odb: $(SLICE_BUILD)/7_3_eco.odb $(SLICE_BUILD)/7_3_eco.spef $(SLICE_FLOW)/eco.tcl \
   $(SLICE_FLOW)/margins.tcl $(SLICE_BACK_COMMON)
 	$(call slice_stage,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/8_1_eco.log)
 

@@ -4,7 +4,7 @@ source flow/common/session.tcl
 source flow/talc_slice/corners.tcl
 
 read_corner_libraries
-read_db $env(BUILD_DIR)/7_2_route.odb
+read_db $env(BUILD_DIR)/7_3_eco.odb
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc_strict flow/talc_slice/func.sdc
@@ -13,17 +13,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# parasitics of the route stage
-read_spef -corner ss $env(BUILD_DIR)/7_2_route.spef
-read_spef -corner ff $env(BUILD_DIR)/7_2_route.spef
+# parasitics of the routing ECO
+read_spef -corner ss $env(BUILD_DIR)/7_3_eco.spef
+read_spef -corner ff $env(BUILD_DIR)/7_3_eco.spef
 report_corners
 
 # electrical misses and hold
-# These would need new cells and a new detailed route. The incremental router rerouted
-# every net around a few new cells and reported about a million violations, so this
-# stage only reports them, and sign-off judges what is left.
+# The routing ECO before this stage has buffered the slow nets. What is left is only
+# reported here, and sign-off judges it.
 puts "after routing: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses, [sta::endpoint_violation_count min] hold misses"
-file copy -force $env(BUILD_DIR)/7_2_route_drc.rpt $env(BUILD_DIR)/8_1_eco_drc.rpt
+file copy -force $env(BUILD_DIR)/7_3_eco_drc.rpt $env(BUILD_DIR)/8_1_eco_drc.rpt
 
 # setup by Vt swap
 # A cell of another flavour has the same footprint and pins, so the wires stand. The

@@ -1,0 +1,169 @@
+# Slice ECO on the routed database: nets over the slew limit get buffers and the nets at router markers
+# lose their wires, and both are routed again incrementally
+
+source flow/common/session.tcl
+source flow/talc_slice/corners.tcl
+
+set input $env(BUILD_DIR)/$env(ECO_INPUT)
+set output $env(BUILD_DIR)/$env(ECO_OUTPUT)
+read_corner_libraries
+read_db $input.odb
+set ::clock_tree_built 1
+read_sdc_strict flow/talc_slice/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M5 -clock M4-M5
+set block [ord::get_db_block]
+
+# Parasitics
+read_spef -corner ss $input.spef
+read_spef -corner ff $input.spef
+report_corners
+
+# Misses
+# Sign-off judges slew on every net in every mode, so the test pins are released, as the resizer skips
+# nets that case analysis holds constant.
+unset_case_analysis [get_ports {test_mode test_se}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set report [open ${input}_drc.rpt]
+set marker_nets {}
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  if {$name ni $marker_nets} {
+    lappend marker_nets $name
+  }
+}
+close $report
+puts "slew and capacitance violations: $electrical, nets at router markers: [llength $marker_nets]"
+if {$electrical == 0 && [llength $marker_nets] == 0} {
+  write_db $output.odb
+  file copy -force ${input}_drc.rpt ${output}_drc.rpt
+  exit
+}
+
+# Cells and places before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# Nets over the slew limit
+# The long nets get a buffer halfway along and the wide ones are split into groups of nearby loads, as in
+# the top's ECO.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    lappend points [list $load {*}[pin_location $load]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $sorted $half end] $size]]
+}
+
+set slow_nets {}
+foreach net [get_nets -hierarchical *] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 320.0 * 0.95} {
+      lappend slow_nets $net
+      break
+    }
+  }
+}
+foreach net $slow_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    lassign [pin_location $driver] driver_x driver_y
+    set xs [lmap load $loads {lindex [pin_location $load] 0}]
+    set ys [lmap load $loads {lindex [pin_location $load] 1}]
+    set load_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set load_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$distance > 40.0} {
+      set location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+    } else {
+      set location [list $driver_x $driver_y]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net $net -location $location \
+      -buffer_name slew_buffer -net_name slew_net
+    puts [format "slew: %s buffered %.0f um from its driver, over %.0f um" [get_full_name $net] \
+      [expr {abs([lindex $location 0] - $driver_x) + abs([lindex $location 1] - $driver_y)}] $distance]
+    continue
+  }
+  set groups [load_groups $loads 12]
+  foreach group $groups {
+    set xs [lmap load $group {lindex [pin_location $load] 0}]
+    set ys [lmap load $group {lindex [pin_location $load] 1}]
+    set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net -load_pins $group -location $centre \
+      -buffer_name fanout_buffer -net_name fanout_net
+  }
+  puts "slew: [get_full_name $net] split over [llength $groups] buffers for its [llength $loads] loads"
+}
+
+# Electrical repair
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports {test_mode test_se}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Rip up the nets of new, moved and resized cells
+# The incremental router keeps wires that still reach every pin, so a net that only changed its pin shapes would
+# keep a wire to the old access point.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "nets ripped up: $touched"
+# Nets at router markers
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "marker: $name ripped up"
+  }
+}
+global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
+
+# Route
+detailed_route -output_drc ${output}_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {![design_is_routed]} {
+  utl::error FLW 55 "nets left unrouted"
+}
+write_db $output.odb
+if {$violations} {
+  utl::warn FLW 56 "$violations router violations, listed in ${output}_drc.rpt"
+}
