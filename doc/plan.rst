@@ -409,8 +409,8 @@ Open weaknesses
 ---------------
 
 Three cases were found by reasoning over the RTL and now each has a bench
-case (testbench plan, runs ``forced`` and ``bist``). One of them is a real
-miss of the RTL as frozen.
+case (testbench plan, runs ``forced`` and ``bist``). One of them was a real
+miss of the frozen RTL and has been fixed.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +442,16 @@ miss of the RTL as frozen.
        the test runs (interface specification, sections Ingress and Memory
        test). With a 6,083-cycle stall the test took 11,220 cycles in all.
 
-Even with the fix, a pending source that writes more than 384 words while the egress stays
-closed laps back to the committed packet, and no case covers that yet. The
-specification also cannot hold its capacity rule exactly here: a pending slot
+With the fix, a pending source that writes more than 384 words while the
+egress stays closed laps back to the committed packet, and the ``forced`` run
+now drives it there: the slot must refuse the packet that would overwrite it.
+The specification also cannot hold its capacity rule exactly here: a pending slot
 that keeps 384 words of new packets and a 128-word window while it holds up
 to 128 committed words needs 640 words in a 512-word ring.
+
+A fourth case came from the mutant work. A malformed first word of fewer than
+12 bytes is dropped before the pending slot's room step, so it discards no old
+frame start, and a matched cutover can then take a frame start that should
+have gone. The interface specification, section Drops, makes room for every
+packet. The verification plan keeps the case (``malformed_room``) outside the
+default runs. The RTL has not been changed for it.

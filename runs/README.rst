@@ -201,3 +201,38 @@ view, so they are estimates.
      - not routed here
      - not judged
      - 154,986 cells as placed, both levels
+   * - ``make_signoff_1``
+     - ``make signoff`` on a clean checkout of b7e088d, both levels to GDS and
+       their whole runs (stale open items, no ``--record``)
+     - slice +5.3, top +15.2
+     - 0
+     - slice +8.6, top +6.6
+     - 0
+     - slice 0 markers, top 0
+     - 35,386 slice cells after global routing
+   * - ``make_signoff_2``
+     - ``make signoff`` on a clean checkout of 4d4898a, 166 minutes
+       (slice and top SIGNOFF FAIL)
+     - slice -3.4, top +0.3
+     - slice -3.4, top 0
+     - slice +11.2, top +2.8
+     - 0
+     - slice 1 marker, top 0; decks clean
+     - 35,179 slice cells, 16,310 top cells
+   * - ``talc_slice_eco_2``
+     - routing ECO on the slice of make signoff 2, then sign-off 5 (SIGNOFF
+       OPEN)
+     - -3.0
+     - -3.0
+     - +11.2
+     - 0
+     - 0 router markers, deck clean
+     - 4,754 (cells), 35,190 cells as placed
+   * - ``checks_4``
+     - own checks on make signoff 2 and on the final data
+     - -57.2 (flat, scan outputs)
+     - -136.8
+     - +2.4 (flat)
+     - not routed here
+     - not judged
+     - 157,070 cells as placed, both levels
