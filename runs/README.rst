@@ -236,3 +236,12 @@ view, so they are estimates.
      - not routed here
      - not judged
      - 157,070 cells as placed, both levels
+   * - ``talc_fas_signoff_5``
+     - whole sign-off run, top of make signoff 2 with the slice of ECO 2
+       merged (SIGNOFF OPEN)
+     - +0.001
+     - 0
+     - +2.8
+     - 0
+     - 0 router markers, deck clean
+     - 16,310 cells as placed
