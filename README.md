@@ -23,7 +23,7 @@ that slice merged (`talc_fas sign-off 5`). Nothing is signed off yet.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice -3.0 ps at one scan output (`test_so[9]`), a miss; top +0.3 ps on the slice's views; flat +16.8 ps inside the slices, -57.2 ps on 3 scan outputs | `talc_slice sign-off 5`, `make signoff 2`, `checks 4` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice -3.0 ps at one scan output (`test_so[9]`), a miss; top +0.001 ps on the slice's views, no margin left; flat +16.8 ps inside the slices, -57.2 ps on 3 scan outputs | `talc_slice sign-off 5`, `talc_fas sign-off 5`, `checks 4` |
 | Hold at FF | >= 0 with 8 ps uncertainty | slice +11.2 ps; top +2.8 ps; flat +2.4 ps | same |
 | Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
@@ -79,7 +79,8 @@ A routing ECO stage has since been added to the slice flow (`talc_slice ECO
 2`). On the routed slice of that run it buffered the slow net and routed the
 marker net again, and `talc_slice sign-off 5` ends SIGNOFF OPEN: 26 checks
 pass and one slack item is listed. The top's layout with this slice merged
-was signed off again as `talc_fas sign-off 5`. Every miss of the sign-off
+was signed off again: `talc_fas sign-off 5` ends SIGNOFF OPEN, with 28
+checks passed and IR drop and levels open. Every miss of the sign-off
 command stands in `signoff/pending` with its figure. Open:
 
 - setup at one slice scan output, `test_so[9]`, by 3.0 ps in func and mbist;
