@@ -11,6 +11,14 @@ set_placement_rc
 set_routing_layers -signal M2-M5 -clock M4-M5
 estimate_parasitics -placement
 
+# Input buffers at the pins
+# An input whose first cell stands far inside leaves a long wire behind its pin. The timing view then
+# shows that wire twice: as a lumped pin load on the top's driver and as delay inside the slice from an
+# ideal source. In make signoff 3 the 2.1 kOhm wire behind bist_addr[5] put the top's hold figure 41 ps
+# above flat timing. A buffer at each pin keeps that wire inside the view's arcs. The clock and the two
+# test pins held by case analysis are left out by the command.
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_R
+
 # repair
 # The shift enable is a constant in the functional SDC, so repair would leave its net of
 # 5,800 scan flops unbuffered. It is released for the electrical repair only.
