@@ -26,18 +26,6 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode test_se}]
 
 # Clock arrivals
-# The slice's insertion is read from the clock tree paths of its timing view's clock pin, which no query returns
-proc slice_insertion {view} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  set pin [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $pin all minimum
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $pin all maximum
-  return [list $minimum $maximum]
-}
-
 proc mean_arrival {pins {property arrival_max_rise}} {
   set sum 0.0
   foreach pin $pins {
@@ -197,20 +185,72 @@ dict for {gate sinks} $gates {
 }
 
 # Spine branch delayed to the slices
-# The slice sinks arrive at the slice pin plus the slice's own insertion, which its timing view gives as a
-# clock tree path. The spine's registers are brought to the middle of that range by delay buffers between the
-# root and the spine tree.
-lassign [slice_insertion $env(SLICE_VIEWS)/talc_slice_ss.lib] slice_min slice_max
+# The slice sinks arrive at the slice pin plus the slice's own insertion, which each corner's timing view gives
+# as a clock tree path. The two parts scale differently between corners: the spine's branch is mostly buffer
+# delay, the slice's tree has long resistive wires. Balanced at SS alone, make signoff 3 left the spine's
+# registers 68 ps early against the slices' middle at FF, and the tree's skew over both levels read 115 ps
+# there. Delay buffers go between the root and the spine tree one at a time, for as long as the larger of the
+# two corners' skews falls. Arrivals are the latest over the loaded corners (SS) and the earliest (FF).
+set insertion [dict create SS [slice_insertion $env(SLICE_VIEWS)/talc_slice_ss.lib] \
+  FF [slice_insertion $env(SLICE_VIEWS)/talc_slice_ff.lib]]
 set spine_sinks {}
 foreach pin [all_registers -clock_pins -clock clk] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "talc_slice"} {
     lappend spine_sinks $pin
   }
 }
-lassign [delay_branch $spine_inputs $spine_sinks $slice_pins [expr {($slice_min + $slice_max) / 2}] \
-  clk_spine_delay [expr {$spine_x + 1.0}] 3.0] stages shortfall
-puts [format "clock: slice insertion %.1f to %.1f ps, %d delay stages, %.1f ps short of its middle" \
-  $slice_min $slice_max $stages $shortfall]
+
+proc arrival_bounds {pins property} {
+  set arrivals [lsort -real [lmap pin $pins { get_property $pin $property }]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Skew over both levels at one corner, from the spine's registers and the slice pins plus the view's insertion
+proc corner_skew {spine_sinks slice_pins property slice_range} {
+  lassign [arrival_bounds $spine_sinks $property] spine_first spine_last
+  lassign [arrival_bounds $slice_pins $property] pin_first pin_last
+  lassign $slice_range slice_min slice_max
+  set first [expr {min($spine_first, $pin_first + $slice_min)}]
+  set last [expr {max($spine_last, $pin_last + $slice_max)}]
+  return [expr {$last - $first}]
+}
+
+proc both_skews {spine_sinks slice_pins insertion} {
+  return [list [corner_skew $spine_sinks $slice_pins arrival_max_rise [dict get $insertion SS]] \
+    [corner_skew $spine_sinks $slice_pins arrival_min_rise [dict get $insertion FF]]]
+}
+
+set skews [both_skews $spine_sinks $slice_pins $insertion]
+puts [format "clock: slice insertion %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+  {*}[dict get $insertion SS] {*}[dict get $insertion FF]]
+puts [format "clock: no delay stage, skew %.1f ps at SS and %.1f ps at FF" {*}$skews]
+set stage 0
+while {1} {
+  set feed [[sta::sta_to_db_pin [lindex $spine_inputs 0]] getNet]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$feed getName]] -load_pins $spine_inputs \
+    -location [list [expr {$spine_x + 1.0}] [expr {3.0 + 0.54 * $stage}]] \
+    -buffer_name clk_spine_delay_$stage -net_name clk_spine_delay_$stage
+  estimate_parasitics -placement
+  set trial [both_skews $spine_sinks $slice_pins $insertion]
+  puts [format "clock: %d delay stages, skew %.1f ps at SS and %.1f ps at FF" [expr {$stage + 1}] {*}$trial]
+  if {[tcl::mathfunc::max {*}$trial] >= [tcl::mathfunc::max {*}$skews]} {
+    # The last buffer is taken out again by hand: its loads go back to the net that feeds it
+    set added_net [[sta::sta_to_db_pin [lindex $spine_inputs 0]] getNet]
+    set added [[$added_net getFirstOutput] getInst]
+    foreach pin $spine_inputs {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy $added
+    odb::dbNet_destroy $added_net
+    estimate_parasitics -placement
+    break
+  }
+  set skews $trial
+  incr stage
+}
+puts [format "clock: %d delay stages kept, skew %.1f ps at SS and %.1f ps at FF (estimated)" $stage {*}$skews]
 
 # Legalization
 detailed_placement
@@ -221,6 +261,7 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc_strict flow/talc_fas/func.sdc
 set_propagated_clock [all_clocks]
+slice_capture_allowance
 estimate_parasitics -placement
 
 # Clock figures
