@@ -8,6 +8,7 @@ read_db $env(BUILD_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc_strict flow/talc_fas/func.sdc
 set_propagated_clock [all_clocks]
+slice_capture_allowance
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 source $platform_dir/setRC.tcl
 
