@@ -80,6 +80,14 @@ for {set chain 0} {$chain < 48} {incr chain} {
 # test_so carries no defined value outside scan shift, so nothing outside samples it here or in the
 # memory test. Its setup check is dropped in both modes and its hold check stays. Scan shift times it.
 set_false_path -setup -to [get_ports test_so*]
+# test_si is ignored outside scan shift: test_se is held at 0 here and in the memory test, so every scan
+# flop takes its functional input and no value on test_si reaches a register. Its setup check is dropped in
+# both modes and its hold check stays. Scan shift times it. The exception rests on the case analysis, so
+# the timing view, which drops the case analysis to serve every mode (::timing_model), drops it too and
+# keeps the setup arcs of test_si. The slices keep the check in their own modes for the same reason.
+if {![info exists ::timing_model]} {
+  set_false_path -setup -from [get_ports test_si*]
+}
 
 # Resets
 set_input_delay {*}$main_clock 0 [get_ports rst_n]

@@ -22,6 +22,7 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
+set ::timing_model 1
 read_sdc_strict $env(SDC)
 set_propagated_clock [all_clocks]
 
