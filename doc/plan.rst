@@ -100,6 +100,13 @@ Every slice input and output is registered inside the slice. The paths from a
 spine register to a slice pin, and from a slice pin to a spine register, are
 the same length in all four placed contexts, so one budget set serves all
 slices. Each side gets 40% of the period (355 ps) and the rest is wire.
+Every slice input except ``clk`` and the two test pins held by case analysis
+drives one buffer beside its pin, so the pin's load in the slice's timing view
+is that buffer alone. Without it, an input whose first cell stood far inside
+left a long wire behind the pin (2.1 kOhm behind ``bist_addr[5]`` in
+``make signoff 3``), which the view counted twice: as a lumped load on the top's
+driver and as delay from an ideal source inside the slice. The top then read
+that pin's hold check 41 ps better than flat timing did.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +461,17 @@ sinks of the ordinary tree, balanced with the flops. The insertion budget at
 SS is 240 ps from the root to a slice pin and 320 ps from the slice pin to its
 farthest sink, with the spine's sinks balanced to the same total. That is
 560 ps against the 595 ps cap, and the skew is at most 100 ps over every sink
-of both levels, measured on flat timing. The ``reg_clk`` tree is local to the
-north end of the spine.
+of both levels, measured on flat timing at SS and at FF. The ``reg_clk`` tree
+is local to the north end of the spine.
+
+The spine's registers are delayed to the slices by buffers between the root
+and the spine's own tree. The two branches scale differently between corners:
+the spine's is mostly buffer delay, while the slice's tree has long resistive
+wires, so its insertion falls less from SS to FF. Balanced to the slices'
+middle at SS alone, ``make signoff 3`` read 89.2 ps of skew at SS and 115.0 ps at
+FF, the spine's registers early at FF. The tree stage now adds delay buffers
+one at a time for as long as the larger of the two corners' skews, estimated
+from the placement and each corner's slice view, falls.
 
 Scan
 ----
@@ -468,7 +484,9 @@ first stage. Scan shift gives the test pins 4.0 ns on each side of the
 boundary at 100 MHz. Outside scan shift ``test_so`` carries no defined value
 (interface specification, section Test), so the functional and memory test
 modes drop its setup check at both levels and keep its hold check (see Timing
-exceptions). Before that, the 355 ps output budget on ``test_so`` in those
+exceptions). ``test_si`` is ignored outside scan shift, and the top's
+functional and memory test modes drop its setup check in the same way; flat
+timing had read -2.8 ps on ``test_si[15]`` in ``make signoff 3``. Before that, the 355 ps output budget on ``test_so`` in those
 modes gave the slice's only setup miss (-3.0 ps at ``test_so[9]``,
 ``talc_slice sign-off 5``) and the only flat-timing miss (-57.2 ps,
 ``checks 4``). A stitch that starts and ends every chain beside its pins was
@@ -504,6 +522,18 @@ analysis on ``test_mode`` and ``test_se`` defines the modes and is not listed.
        against their 4.0 ns budget with no exception. The hold check stays in
        every mode, so the pin never changes inside the hold window of a
        capture outside.
+   * - no setup check from ``test_si``
+     - top, func and mbist
+     - Inside one clock, proof by mode. The case analysis holds ``test_se`` at
+       0, so every scan flop takes its functional input, and no value on
+       ``test_si`` reaches a register in these modes; the interface
+       specification, section Test, lets ``test_si`` be ignored outside scan
+       shift. In scan_shift the same paths are timed against their 4.0 ns
+       budget with no exception, and the hold check stays in every mode. The
+       exception rests on the case analysis, so the top's timing view, which
+       drops the case analysis to serve every mode, drops it too. The slices
+       keep the check, since their views carry the arcs that the top's scan
+       shift times.
    * - ``rst_n`` and ``reg_rst_n``: 888 ps bound from the port, no hold
      - top, func and mbist
      - Both resets assert asynchronously and are released through
@@ -559,6 +589,16 @@ aim 5 ps high for setup. The top's ECO reads the slices through their timing
 views, and flat timing across both levels can read a boundary path a few
 picoseconds differently, so its hold margin is 12 ps. The memory paths carry
 their own 50 ps (see Memory paths).
+
+A check captured inside a slice needs more. ``write_timing_model`` leaves the
+SDC's derates out, so a slice input's setup and hold figures count the slice's
+own tree at its nominal delay, where flat timing stretches it by 5%. On the
+hold check of ``bist_addr[5]`` at FF that was 10.1 ps in ``make signoff 3``. The
+top's clock tree, global route and ECO stages therefore add 5% of the slice
+view's latest insertion to the clock uncertainty at the slice clock pins,
+which only checks captured inside a slice see: about 12 ps for hold (FF view)
+and 16 ps for setup (SS view), on top of the SDC's 8 and 27 ps. The sign-off
+constraints are unchanged, and flat timing judges these paths.
 
 Power grid
 ----------
