@@ -65,6 +65,15 @@ modes = ["func", "mbist"]
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets assert asynchronously and are released through three-stage reset synchronisers, one for each clock that they clear"
 
+# Outside scan shift test_si is ignored, and its setup check is dropped in func and mbist (plan, section Timing
+# exceptions). That exception makes the pins asynchronous to the crossing search, which stops at the slice pins.
+[[crossing]]
+scheme = "static"
+modes = ["func", "mbist"]
+from = ["test_si"]
+to = ["u_slice*.test_si"]
+reason = "test_si is ignored outside scan shift (interface specification, section Test): test_se is held at 0 in func and mbist, so every scan flop in the slices takes its functional input and no value on test_si reaches a register; scan shift times the pins against their budget with no exception"
+
 [[inserted]]
 hold = { test_se = 0, test_mode = 0 }
 ports = ["test_si*", "test_so*"]
