@@ -281,3 +281,12 @@ view, so they are estimates.
      - 0
      - 0 router markers at both levels, decks clean
      - 34,711 slice cells, 15,894 top cells, 154,738 as placed
+   * - ``checks_5``
+     - trial: top from placement to its third ECO round with the boundary
+       fixes, then flat clock tree and timing with the slice of make signoff 3
+     - top +36.8; flat +31.7
+     - 0
+     - top +9.5; flat +8.8
+     - not judged
+     - not judged
+     - trial build, not signed off
