@@ -6,20 +6,12 @@ logic and four hardened ``talc_slice`` instances. The chip places sixteen of
 these blocks beside the fabric tiles. The behaviour at the ports is in the
 interface specification, and the structure in the plan.
 
-Both levels are signed off. In ``make signoff 3``, a clean build of commit
-86dc4e0, ``talc_slice`` and ``talc_fas`` both read SIGNOFF PASS, with the
-present power grid and without the setup check on ``test_so`` in func and
-mbist (plan, section Timing exceptions). Our own checks on that run leave
-three misses open:
-
-* The flat clock tree check finds 115.0 ps of ``clk`` skew at FF, over its
-  limit of 100 ps.
-* Flat timing of both levels together misses setup by 2.8 ps in func and
-  mbist at SS, from ``test_si[15]`` to the scan input of a flop in
-  ``u_slice0``.
-* The same flat timing misses hold at FF in all three modes, by 13.2 ps in
-  ``u_slice0`` and 12.6 ps in ``u_slice2``, on ``bist_addr[5]`` from the
-  spine's row register to the slice's ``memory_test_address[5]``.
+Both levels are signed off. In ``make signoff 5``, a clean build of commit
+aad9961, ``talc_slice`` and ``talc_fas`` both read SIGNOFF PASS, and every
+one of our own checks passes on the same data, flat timing and the flat clock
+tree of both levels included. Outside scan shift the block drops the setup
+check on ``test_so`` and, at the top, on ``test_si`` in func and mbist, and
+keeps their hold checks (plan, section Timing exceptions).
 
 Outline and pins
 ----------------
@@ -65,7 +57,8 @@ Outline and pins
      - whole die
 
 The pin figures are read from the pins of the final top DEF of ``make
-signoff 3``, and the outline from its final databases. The floorplan script
+signoff 3``, and the outline from its final databases; the pins and the
+outline of ``make signoff 5`` are in the same places. The floorplan script
 places the pins by query, so a new build keeps the sides but can move pins
 within their span.
 
@@ -76,7 +69,7 @@ The ``clk`` pin is the root of the block's tree, and the fabric tiles share
 the same chip-level root. The requirement caps insertion at 595 ps from that
 root to every flop and memory clock pin, so the chip's wire and buffers from
 the shared root to our ``clk`` pin come out of the same 595 ps. The flat clock
-tree check (own checks of ``make signoff 3``, both levels with their
+tree check (own checks of ``make signoff 5``, both levels with their
 extracted wires) measures from our ``clk`` pin. Insertion midway is the mean
 of early and late arrival at a sink, so that the 5% derates do not count as
 skew:
@@ -91,29 +84,30 @@ skew:
      - Skew
    * - ``clk``, SS
      - 22,516
-     - 431.7 to 520.9 ps
-     - 551.3 ps
-     - 89.2 ps
+     - 417.5 to 472.2 ps
+     - 502.7 ps
+     - 54.7 ps
    * - ``clk``, FF
      - 22,516
-     - 261.5 to 376.4 ps
-     - 398.2 ps
-     - 115.0 ps, over the limit of 100 ps
+     - 263.2 to 329.5 ps
+     - 348.8 ps
+     - 66.3 ps
    * - ``reg_clk``, SS
      - 91
-     - 71.5 to 74.0 ps
-     - 80.4 ps
-     - 2.5 ps
+     - 71.3 to 73.6 ps
+     - 79.8 ps
+     - 2.3 ps
 
-That leaves 43.7 ps at SS for the chip's path from the shared root to our
-``clk`` pin. The skew limit of 100 ps covers both levels of the block only,
-and at FF the block misses it by 15.0 ps. The earliest sink at FF is a flop of
-the spine's egress FIFO and the latest a memory clock pin in ``u_slice0``.
-The top's tree reaches each slice's ``clk`` pin 194.7 to 210.6 ps late at
-SS, against the plan's 240 ps (the table under Slice budgets and pin order
-gives each slice). Inside a slice the tree takes
-257 to 319 ps at SS from the slice's ``clk`` pin, as its timing view of
-``make signoff 3`` states. ``reg_clk`` is asynchronous to ``clk`` and its
+That leaves 92.3 ps at SS for the chip's path from the shared root to our
+``clk`` pin. The skew limit of 100 ps covers both levels of the block only.
+At SS the earliest sink is a memory clock pin in ``u_slice3`` and the latest
+a spine register; at FF the earliest is a flop of the spine's egress FIFO and
+the latest a memory clock pin in ``u_slice0``. The top's tree reaches each
+slice's ``clk`` pin 183.8 to 193.3 ps late at SS, against the plan's 240 ps
+(the table under Slice budgets and pin order gives each slice). Inside a
+slice the tree takes 239 to 285 ps at SS from the slice's ``clk`` pin, as its
+timing view of ``make signoff 5`` states. The top chose its spine delay so
+that the skew is balanced at SS and FF together (plan, section Clocks). ``reg_clk`` is asynchronous to ``clk`` and its
 tree stays at the north end of the spine.
 
 Port budgets
@@ -225,19 +219,21 @@ so it asks more of the slice grid than the requirement does.
      - Top (limit 1.5%)
      - Sum (limit 2.5%)
    * - ``VDD``
-     - 0.52% (3.7 mV)
-     - 0.80% (5.6 mV, at ``u_slice3``)
-     - 1.32%
+     - 0.52% (3.6 mV)
+     - 0.82% (5.8 mV, at a clock leaf of the spine)
+     - 1.34%
    * - ``VSS``
      - 0.44% (3.1 mV)
-     - 0.98% (6.9 mV, at a clock leaf of the spine)
-     - 1.42%
+     - 1.10% (7.7 mV, at a clock leaf of the spine)
+     - 1.54%
 
 The slice figures are from the slice's sign-off run and the top's from the
-top's, both in ``make signoff 3``. Each level meets its share, and the sums
-meet the 2.5% with about 1.1 points to spare.
+top's, both in ``make signoff 5``. Each level meets its share, and the sums
+meet the 2.5% with about 1 point to spare. The sign-off's own solver script,
+run again outside the sign-off on the top of ``make signoff 4`` (the same
+layout) with each slice at 76.5 mW, read 1.23% on VDD and 1.10% on VSS.
 
-The top's power run in ``make signoff 3`` reads 208.0 mW at TT on the
+The top's power run in ``make signoff 5`` reads 208.1 mW at TT on the
 bench's workload, counting each slice at the same 49.9 mW, built on the
 requirement's 4 mW per memory. The slice's own run reads 76.5 mW for one
 slice on the same workload, 58.5 mW of it in the memories, because it takes
@@ -339,8 +335,8 @@ do not pass through a memory, because those pins are registered, but
 ``test_mode`` gates the memory enables and its arc rests on the memory's
 typical view. Elsewhere on
 this page, every figure of a path that starts or ends at a memory (for
-example the 57.0 ps of memory setup slack in the own checks of ``make
-signoff 3``) is an estimate for
+example the 77.8 ps of memory setup slack in the own checks of ``make
+signoff 5``) is an estimate for
 the same reason.
 
 Slice budgets and pin order
@@ -354,18 +350,17 @@ each placed slice.
 .. include:: slice_pins.inc
 
 In flat timing on the final data (the final netlists and joined parasitics
-of ``make signoff 3``, read with the present constraints) two pin groups
-miss, both in the lower row. Setup from ``test_si`` into ``u_slice0`` misses
-by 2.8 ps in func and mbist at SS, where ``u_slice2`` keeps 9.8 ps. Hold on
-``bist_addr[5]`` misses at FF in every mode, by 13.2 ps in ``u_slice0`` and
-12.6 ps in ``u_slice2``, while the upper row keeps 1.3 and 1.4 ps there.
-Every other timed slice pin meets setup and hold in all four placed slices
-in every mode. So the one constraint set does not yet hold in the lower
-row's context at those pins. The two rows differ by about 220 ps of setup
-slack on the source broadcast. The scan outputs have no setup check in func
-and mbist, where they carry no defined value. Before that exception
-``checks 4`` found ``u_slice0``'s scan outputs 57.2 ps short of their 355 ps
-budget. Three pins have no timing on purpose: the top leaves
+of ``make signoff 4``, whose layouts ``make signoff 5`` rebuilt unchanged)
+every timed slice pin meets setup and hold in all four placed slices in every
+mode; the least hold is 20.5 ps, on the egress outputs of ``u_slice1``. In
+``make signoff 3`` two pin groups of the lower row had missed: setup from
+``test_si`` into ``u_slice0`` by 2.8 ps, and hold on ``bist_addr[5]`` at FF by
+13.2 ps. The first has no setup check in func and mbist now, and the second
+came from a long wire behind the pin that the slice's timing view counted
+twice (plan, section Slice ports and timing); each slice input now drives one
+buffer beside its pin. The two rows differ by about 200 ps of setup slack on
+the source broadcast. The scan pins have no setup check in func and mbist,
+where they carry no defined value, so the tables show them untimed there. Three pins have no timing on purpose: the top leaves
 ``egress_request_output`` open, ``source_keep[0]`` is never read (lane 0 is
 always valid), and ``test_mode`` and ``test_se`` are constant in every mode.
 
@@ -375,7 +370,7 @@ give those pins no external delay in that mode. The tables show both, and
 the difference does not change a result, since every such path has over
 9 ns of slack.
 
-The top's tree reaches each slice's ``clk`` pin within 16 ps of the others
+The top's tree reaches each slice's ``clk`` pin within 10 ps of the others
 at SS, the lower row later than the upper, and the mirrored slices see the
 same arrival as the unmirrored ones of their row.
 
@@ -391,5 +386,5 @@ What was not run
   level's final netlist was simulated with the other level as RTL.
 * No ATPG and no fault coverage (see the test architecture note).
 * No figure on this page comes from ``make views``. The figures above come
-  from the sign-off runs and own checks of ``make signoff 3`` named beside
-  them, and the slice's timing view of the same run.
+  from the sign-off runs and own checks of the runs named beside them, and
+  the slice's timing view of ``make signoff 5``.

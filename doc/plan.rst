@@ -243,13 +243,13 @@ Sizing
 ------
 
 The requirements estimated about 106,000 cells as placed, 23,000 in each
-slice and 14,000 in the spine. The design as placed has 154,738 cells, 34,711
-in each slice and 15,894 at the top (outline check of ``make signoff 3``),
+slice and 14,000 in the spine. The design as placed has 154,858 cells, 34,653
+in each slice and 16,246 at the top (outline check of ``make signoff 5``),
 with ``DESCRIPTOR_DEPTH`` at 4, the smallest depth that the requirements
 allow. The revised estimate is therefore about 155,000 cells,
-46% above the first one. The slice is 51% over its 23,000 and carries 96% of
-the excess, while the spine is 14% over its 14,000. The synthesised counts
-below are those of ``make signoff 3`` too.
+46% above the first one. The slice is 51% over its 23,000 and carries 95% of
+the excess, while the spine is 16% over its 14,000. The synthesised counts
+below are those of ``make signoff 5`` too.
 
 .. list-table::
    :header-rows: 1
@@ -262,17 +262,17 @@ below are those of ``make signoff 3`` too.
    * - slice, each of four
      - 23,000
      - 31,258
-     - 34,711
+     - 34,653
      - 11%
    * - spine
      - 14,000
      - 12,009
-     - 15,894
-     - 32%
+     - 16,246
+     - 35%
    * - both levels
      - 106,000
      - 137,041
-     - 154,738
+     - 154,858
      - 13%
 
 Depth
@@ -471,7 +471,9 @@ wires, so its insertion falls less from SS to FF. Balanced to the slices'
 middle at SS alone, ``make signoff 3`` read 89.2 ps of skew at SS and 115.0 ps at
 FF, the spine's registers early at FF. The tree stage now adds delay buffers
 one at a time for as long as the larger of the two corners' skews, estimated
-from the placement and each corner's slice view, falls.
+from the placement and each corner's slice view, falls. In ``make signoff 5`` it
+kept 5 stages, and flat timing read 54.7 ps of skew at SS and 66.3 ps at FF,
+with 502.7 ps of insertion at the latest sink.
 
 Scan
 ----
@@ -486,8 +488,11 @@ boundary at 100 MHz. Outside scan shift ``test_so`` carries no defined value
 modes drop its setup check at both levels and keep its hold check (see Timing
 exceptions). ``test_si`` is ignored outside scan shift, and the top's
 functional and memory test modes drop its setup check in the same way; flat
-timing had read -2.8 ps on ``test_si[15]`` in ``make signoff 3``. Before that, the 355 ps output budget on ``test_so`` in those
-modes gave the slice's only setup miss (-3.0 ps at ``test_so[9]``,
+timing had read -2.8 ps on ``test_si[15]`` in ``make signoff 3``. The sign-off's
+crossing search then takes the top's ``test_si`` pins as asynchronous, so its
+configuration lists those that feed the slices as a static crossing in func
+and mbist, with that reason. Before the exception on ``test_so``, the 355 ps
+output budget on ``test_so`` in those modes gave the slice's only setup miss (-3.0 ps at ``test_so[9]``,
 ``talc_slice sign-off 5``) and the only flat-timing miss (-57.2 ps,
 ``checks 4``). A stitch that starts and ends every chain beside its pins was
 tried with the layout of ``talc_slice route 2`` and is not in this flow.
@@ -612,9 +617,10 @@ assumes 4 mW for each memory. At the top a slice counts as 49.9 mW, its
 cells' power with 4 mW for each of its eight memories. The slice's own
 analysis is harder on itself: the sign-off adds the limits' 4 mW to each
 memory's Liberty power, so each memory draws 7.3 mW there and the slice
-76.5 mW (``make signoff 3``). With each slice at 76.5 mW, the sign-off's own
-solver script on the top of ``make signoff 3`` reads 1.23% on VDD and 1.03% on
-VSS, still inside the top's 1.5% (run outside the sign-off, so not a verdict).
+76.5 mW (``make signoff 5``). With each slice at 76.5 mW, the sign-off's own
+solver script on the top of ``make signoff 4``, the same layout as that of
+``make signoff 5``, reads 1.23% on VDD and 1.10% on VSS, still inside the top's
+1.5% (run outside the sign-off, so not a verdict).
 
 The drop analysis at the top draws each slice's current at the middle of every
 M6 supply pin, so the grid is built around those points:

@@ -1,10 +1,12 @@
-Talc-FAS release 1.0
+Talc-FAS release 1.1
 ====================
 
-Release 1.0 is commit 86dc4e0. A clean checkout of it went through ``make
-signoff`` in one piece (``make signoff 3``, recorded in the runs table and in
+Release 1.1 is commit aad9961. A clean checkout of it went through ``make
+signoff`` in one piece (``make signoff 5``, recorded in the runs table and in
 ``runs/signoff.csv``): both levels from RTL to GDS, the whole sign-off run of
-each level, the project's own checks and the hand-off views.
+each level, the project's own checks and the hand-off views. It replaces
+release 1.0 (commit 86dc4e0, ``make signoff 3``), whose levels signed off but
+whose own flat checks missed at the boundary between them.
 
 Verdicts
 --------
@@ -19,24 +21,26 @@ Verdicts
      - Static drop, VDD and VSS
    * - ``talc_slice``
      - SIGNOFF PASS, 28 checks passed
-     - +14.7 ps
-     - +8.8 ps
+     - +13.5 ps
+     - +4.2 ps
      - 0.52% and 0.44% (limit 1.0%)
    * - ``talc_fas``
      - SIGNOFF PASS, 29 checks passed, the slice's verdict included
-     - +29.9 ps
-     - +7.7 ps
-     - 0.80% and 0.98% (limit 1.5%)
+     - +53.1 ps
+     - +5.1 ps
+     - 0.82% and 1.10% (limit 1.5%)
 
 The sign-off command is the installed ``signoff``. The checks that it marks
 not applicable are frozen, antenna (ASAP7 has no antenna rules), rebuilt,
 faults and record, and levels at the slice, which holds no hardened block.
+The top's crossings check takes the ``test_si`` pins that feed the slices on
+the reason in its configuration, and prints that entry as not verified.
 
 Own checks
 ----------
 
 The project's own checks cover what the command does not measure (section
-Targets of the README lists each against its bound).
+Targets of the README lists each against its bound). All pass.
 
 .. list-table::
    :header-rows: 1
@@ -48,37 +52,40 @@ Targets of the README lists each against its bound).
    * - four-state run
      - pass
    * - SLVT share
-     - pass: slice 8.4%, top 18.9%
+     - pass: slice 7.9%, top 18.5%
    * - SRAM path setup slack
-     - pass: 57.0 ps (an estimate on the typical-only memory view)
+     - pass: 77.8 ps (an estimate on the typical-only memory view)
    * - clock insertion and skew over both levels
-     - SS passes (551.3 ps, 89.2 ps); FF fails on skew, 115.0 ps against
-       100 ps
-   * - flat timing over both levels
-     - fails: setup -2.8 ps at SS on one ``test_si`` path in func and
-       mbist, hold -13.2 ps at FF on the BIST address into two slices in
-       every mode
+     - pass: 502.7 ps at SS and 348.8 ps at FF at the latest sink; skew
+       54.7 ps at SS and 66.3 ps at FF
+   * - flat timing over both levels, every mode at SS and FF
+     - pass: setup +13.5 ps and hold +4.2 ps, both inside the slices
    * - outline and channels
      - pass: channels 11.61 um, slice utilization 53.5%
+
+Changes since release 1.0
+-------------------------
+
+* Every slice input drives one buffer beside its pin (plan, section Slice
+  ports and timing).
+* The spine's clock delay is chosen by the skew at SS and FF together (plan,
+  section Clocks).
+* The top's repair stages add the slice view's missing 5% derate to checks
+  captured inside a slice (plan, section Repair margins).
+* No setup check from ``test_si`` in func and mbist at the top, with the
+  pins that feed the slices listed as a static crossing (plan, section Timing
+  exceptions).
+
+The RTL is that of release 1.0.
 
 Open items
 ----------
 
-``signoff/pending`` lists three items, all of the project's own checks, each
-with its figure and cause:
-
-* flat setup at SS, -2.8 ps, from ``test_si[15]`` into a slice flop's scan
-  input in func and mbist. ``test_si`` is ignored outside scan shift, but
-  only ``test_so`` has a setup exception so far;
-* flat hold at FF, -13.2 ps, from the spine's BIST address register into
-  ``u_slice0`` and ``u_slice2``;
-* clock skew at FF over both levels, 115.0 ps against 100 ps.
-
-The last two share one cause. The top builds its tree and repairs hold
-against the slices' timing views, and at FF flat timing sees the slices'
-registers and memories clocked later against the spine than the views state.
-Each level signs off on its own, but the design is not signed off as a whole
-against the project's own flat checks.
+``signoff/pending`` lists nothing. The weaknesses that remain written down
+are in the plan, the verification plan and the integration notes: among
+them, the memories have a typical view only, so every memory path figure is
+an estimate; no ATPG was run; and the slice's routing ECO has no retry for a
+stop on pins without an access point, which no run has needed so far.
 
 Rebuilding
 ----------
@@ -89,7 +96,6 @@ README names::
     make signoff
     make views
 
-``make signoff`` took 161 minutes in ``make signoff 3``, on 4 threads for the flow
-and 5 cores for each sign-off run, and ends with the views. ``make views``
-alone rebuilds the hand-off views from the final databases without running
-the flow. The integration notes list every view.
+``make signoff`` took 170 minutes in ``make signoff 5``, on 4 threads for the
+flow and 5 cores for each sign-off run, and ends with the views. ``make views`` alone rebuilds the hand-off views from the final
+databases without running the flow. The integration notes list every view.

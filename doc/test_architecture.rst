@@ -95,17 +95,17 @@ measures from the start write to done with ``out_ready`` high:
      - Run
    * - spine synthesised, slices RTL
      - 5,148 to 5,205
-     - ``make signoff 3``, talc_fas gatesim of the synthesised netlist
+     - ``make signoff 5``, talc_fas gatesim of the synthesised netlist
    * - spine final, slices RTL
      - 5,153 to 5,202, every run passing (24 of 24)
-     - ``make signoff 3``, talc_fas gatesim of the final netlist
+     - ``make signoff 5``, talc_fas gatesim of the final netlist
    * - slice final in all four places, spine RTL
      - 5,148 to 5,205, every run passing (24 of 24)
-     - ``make signoff 3``, talc_slice gatesim of the final netlist
+     - ``make signoff 5``, talc_slice gatesim of the final netlist
 
 The spread comes from the traffic that the datapath must drain before the
 march starts. On RTL, the bench figure that both sign-off reports of
-``make signoff 3`` carry (``bench_bist_cycles``) is 5,179 cycles. With a source stalled in mid-packet (bench case
+``make signoff 5`` carry (``bench_bist_cycles``) is 5,179 cycles. With a source stalled in mid-packet (bench case
 ``bist_wait``) a test takes up to 11,220 cycles, of which 6,083 are the wait
 at the ports. The bench plants faults in the memory model, including a
 pattern-sensitive cell in every memory, and checks the fail map each time.
@@ -144,7 +144,7 @@ the shifted data, and test patterns must allow for it.
      - ``test_si[17:8]``, ``[27:18]``, ``[37:28]``, ``[47:38]``
 
 Lengths are from the chain reports of the final layouts of ``make signoff
-3``, against a limit of 700. A slice chain runs from
+5``, against a limit of 700. A slice chain runs from
 its top pin straight to the slice pin and back, so no chain crosses a level
 or mixes clocks, and no lock-up latch is needed. Hold on the shift paths
 between the top pins and the first and last flops is timed in the
@@ -166,15 +166,15 @@ between the top pins and the first and last flops is timed in the
        (``ICGx1`` behind ``talc_clock_gate``, in the port FIFO) open
    * - ``test_si``, ``test_so``
      - 48 chains
-     - ignored and undefined. ``test_so`` has no setup check here, and
-       keeps its hold check
+     - ignored and undefined. Neither has a setup check here (``test_si``
+       at the top), and both keep their hold checks
 
 Shift runs at 100 MHz on both clocks, with 4.0 ns of each period outside at
 the test pins. The tester must hold ``rst_n`` and ``reg_rst_n`` high while it
 shifts, because in test mode the reset pins drive the flops' resets directly
 and a reset would clear the chains. The chains were shifted in simulation on the final netlists
 of both levels, every chain of the slice and all 48 at the top, and all
-passed (own checks of ``make signoff 3``).
+passed (own checks of ``make signoff 5``).
 
 What was not run
 ----------------

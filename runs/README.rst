@@ -290,3 +290,23 @@ view, so they are estimates.
      - not judged
      - not judged
      - trial build, not signed off
+   * - ``make_signoff_4``
+     - ``make signoff`` on a clean checkout of c5fdb4d with the boundary fixes
+       (slice SIGNOFF PASS; top SIGNOFF FAIL on crossings of ``test_si``;
+       every own check passes)
+     - slice +13.5, top +53.1; flat +13.5
+     - 0
+     - slice +4.2, top +5.1; flat +4.2
+     - 0
+     - 0 router markers at both levels, decks clean
+     - 34,653 slice cells, 16,246 top cells, 154,858 as placed
+   * - ``make_signoff_5``
+     - ``make signoff`` on a clean checkout of aad9961, release 1.1 (slice and
+       top SIGNOFF PASS; every own check passes; layouts equal to make
+       signoff 4's)
+     - slice +13.5, top +53.1; flat +13.5
+     - 0
+     - slice +4.2, top +5.1; flat +4.2
+     - 0
+     - 0 router markers at both levels, decks clean
+     - 34,653 slice cells, 16,246 top cells, 154,858 as placed

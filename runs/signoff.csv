@@ -4,33 +4,33 @@ talc_fas,bench_egress_gbps,144.14
 talc_fas,bench_ingress_gbps,144.14
 talc_fas,bench_ingress_to_write_cycles,6
 talc_fas,bench_read_to_egress_cycles,8
-talc_fas,cell_area_um2,2249.55
+talc_fas,cell_area_um2,2274.13
 talc_fas,core_area_um2,148983
 talc_fas,die_area_um2,149409
-talc_fas,excepted_endpoints,642
-talc_fas,exceptions,16
-talc_fas,hold_slack_ns,0.007729
+talc_fas,excepted_endpoints,738
+talc_fas,exceptions,17
+talc_fas,hold_slack_ns,0.00507
 talc_fas,max_delays_ns,0.888
 talc_fas,period_ns,0.888
-talc_fas,power_mw,208.026
-talc_fas,setup_slack_ns,0.029876
+talc_fas,power_mw,208.064
+talc_fas,setup_slack_ns,0.053139
 talc_fas,synth_cells,12009
-talc_fas,timed_endpoints,22100
-talc_fas,wire_length_um,196783
+talc_fas,timed_endpoints,22004
+talc_fas,wire_length_um,196740
 talc_slice,bench_bist_cycles,5179
 talc_slice,bench_egress_gbps,144.14
 talc_slice,bench_ingress_gbps,144.14
 talc_slice,bench_ingress_to_write_cycles,6
 talc_slice,bench_read_to_egress_cycles,8
-talc_slice,cell_area_um2,4665.18
+talc_slice,cell_area_um2,4672.99
 talc_slice,core_area_um2,29717.5
 talc_slice,die_area_um2,30097.6
 talc_slice,excepted_endpoints,20
 talc_slice,exceptions,5
-talc_slice,hold_slack_ns,0.008802
+talc_slice,hold_slack_ns,0.004226
 talc_slice,period_ns,0.888
-talc_slice,power_mw,76.4772
-talc_slice,setup_slack_ns,0.014703
+talc_slice,power_mw,76.4946
+talc_slice,setup_slack_ns,0.013485
 talc_slice,synth_cells,31258
 talc_slice,timed_endpoints,33215
-talc_slice,wire_length_um,401258
+talc_slice,wire_length_um,401919

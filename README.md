@@ -11,71 +11,76 @@ that the receiver sees one continuous stream. It is built for ASAP7 at
 
 ![Top level routed: four slices around the spine](runs/talc_fas_route.png)
 
-The routed top level of release 1.0 (`make signoff 3`): the four slices, the
+The routed top level of release 1.1 (`make signoff 5`): the four slices, the
 west pair mirrored, with the spine between them.
 
 ## Status
 
-Release 1.0 is commit 86dc4e0. A clean checkout of it went through `make
-signoff` in one piece (`make signoff 3`, about 2 hours 40 minutes), and the
-installed `signoff` command, which is the project's sign-off, gave SIGNOFF
-PASS at both levels: `talc_slice` with 28 checks passed and `talc_fas` with
-29, its check of the slice's verdict included. doc/release.rst names what the
-release holds and how to rebuild it.
+Release 1.1 is commit aad9961. A clean checkout of it went through `make
+signoff` in one piece (`make signoff 5`), and the installed `signoff`
+command, which is the project's sign-off, gave SIGNOFF PASS at both levels:
+`talc_slice` with 28 checks passed and `talc_fas` with 29, its check of the
+slice's verdict included. Every one of the project's own checks passed on the
+same data, flat timing and the flat clock tree of both levels included, and
+`signoff/pending` lists nothing. doc/release.rst names what the release holds
+and how to rebuild it.
 
-The design is not signed off as a whole against the project's own checks.
-Three of them stay open in `signoff/pending`, each with its figure and cause:
+Release 1.0 (`make signoff 3`) had signed off each level but missed three
+of the project's own checks at the boundary between the levels. Release 1.1
+fixes them at their causes (plan, sections Slice ports and timing, Clocks,
+Timing exceptions and Repair margins):
 
-- flat setup at SS, -2.8 ps, from `test_si[15]` into a slice flop's scan input
-  in func and mbist. `test_si` is ignored outside scan shift, but only
-  `test_so` has a setup exception so far;
-- flat hold at FF, -13.2 ps, from the spine's BIST address register into two
-  slices, in every mode;
-- clock skew at FF over both levels, 115.0 ps against 100 ps.
-
-The last two have one cause. The top builds its tree and repairs hold against
-the slices' timing views, and at FF flat timing sees the slices' registers
-and memories clocked later against the spine than the views state. Each level
-passes on its own. The fixes, a hold repair at the top that reads flat timing
-and a tree balanced at FF as well, have not been made.
+- every slice input drives one buffer beside its pin, so that the slice's
+  timing view no longer counts a long wire behind a pin twice (flat hold at
+  FF had read -13.2 ps on the BIST address into two slices);
+- the spine's clock delay is chosen by the skew at SS and FF together (flat
+  skew at FF had read 115.0 ps against 100 ps);
+- the top's repair adds to checks captured inside a slice the 5% derate that
+  the slice's timing view leaves out;
+- `test_si` has no setup check in func and mbist at the top, where it is
+  ignored (flat setup had read -2.8 ps), and the top's sign-off
+  configuration lists the pins that feed the slices as a static crossing.
 
 ## Targets
 
-Figures come from `make signoff 3` unless a row names another run. Records
+Figures come from `make signoff 5` unless a row names another run. Records
 are in `runs/`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice +14.7 ps, top +29.9 ps (`in_last` to the ingress ready register); flat -2.8 ps on one `test_si` path into a slice, a miss | `make signoff 3` |
-| Hold at FF | >= 0 with 8 ps uncertainty | slice +8.8 ps, top +7.7 ps; flat -13.2 ps on the BIST address into two slices, a miss | `make signoff 3` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice +13.5 ps, top +53.1 ps (`out_ready` to an egress data register); flat +13.5 ps, inside the slices | `make signoff 5` |
+| Hold at FF | >= 0 with 8 ps uncertainty | slice +4.2 ps, top +5.1 ps; flat +4.2 ps, inside the slices | `make signoff 5` |
 | Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
 | Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
 | SRAM read to egress port | <= 9 cycles | 8 | bench `workload` |
-| Memory BIST on a netlist | <= 20,000 cycles | 5,179 in the bench; the memory test passes on the synthesised and final netlists of both levels (gatesim, 24 of 24 each) | `make signoff 3` |
-| Clock insertion, both levels | <= 595 ps | 551.3 ps late at SS, 398.2 ps at FF | `make signoff 3` |
-| Clock skew, both levels | <= 100 ps | 89.2 ps at SS; 115.0 ps at FF, a miss | `make signoff 3` |
-| Slice utilization | 52% | 53.5% with memories | `make signoff 3` |
-| Channels between slices | <= 12 um | 11.61 um | `make signoff 3` |
-| Die area (outline at freeze) | slice <= 31,200 um2, top <= 155,000 um2 | slice 30,098 um2, top 149,410 um2 | `make signoff 3` |
-| SLVT share | <= 32% | slice 8.4%, top 18.9% | `make signoff 3` |
-| Static IR drop, per rail | <= 2.5% (1.0 slice, 1.5 top) | slice 0.52% VDD, 0.44% VSS; top 0.80% VDD, 0.98% VSS; sum 1.32% VDD, 1.42% VSS | `make signoff 3` |
-| SRAM path setup slack | >= 50 ps | 57.0 ps (estimate: typical-only SRAM view) | `make signoff 3` |
-| Scan chain length | <= 700 flops | slice 488 to 489, spine 420 to 421 and 85 | `make signoff 3` |
-| Cells as placed (estimate about 106,000) | none set | 154,738: each slice 34,711 against 23,000 planned, the top 15,894 against 14,000. The plan, section Sizing, gives the revised estimate by unit | `make signoff 3` |
+| Memory BIST on a netlist | <= 20,000 cycles | 5,179 in the bench; the memory test passes on the synthesised and final netlists of both levels (gatesim, 24 of 24 each) | `make signoff 5` |
+| Clock insertion, both levels | <= 595 ps | 502.7 ps late at SS, 348.8 ps at FF | `make signoff 5` |
+| Clock skew, both levels | <= 100 ps | 54.7 ps at SS, 66.3 ps at FF | `make signoff 5` |
+| Slice utilization | 52% | 53.5% with memories | `make signoff 5` |
+| Channels between slices | <= 12 um | 11.61 um | `make signoff 5` |
+| Die area (outline at freeze) | slice <= 31,200 um2, top <= 155,000 um2 | slice 30,098 um2, top 149,410 um2 | `make signoff 5` |
+| SLVT share | <= 32% | slice 7.9%, top 18.5% | `make signoff 5` |
+| Static IR drop, per rail | <= 2.5% (1.0 slice, 1.5 top) | slice 0.52% VDD, 0.44% VSS; top 0.82% VDD, 1.10% VSS; sum 1.34% VDD, 1.54% VSS | `make signoff 5` |
+| SRAM path setup slack | >= 50 ps | 77.8 ps (estimate: typical-only SRAM view) | `make signoff 5` |
+| Scan chain length | <= 700 flops | slice 488 to 489, spine 420 to 421 and 85 | `make signoff 5` |
+| Cells as placed (estimate about 106,000) | none set | 154,858: each slice 34,653 against 23,000 planned, the top 16,246 against 14,000. The plan, section Sizing, gives the revised estimate by unit | `make signoff 5` |
 
-The top's drop maps are `runs/talc_fas_drop_VDD.png` and
-`runs/talc_fas_drop_VSS.png`.
+The top counts each slice at 49.9 mW in its drop analysis, as the
+specification's 4 mW a memory gives. With each slice at its own run's
+76.5 mW, the sign-off's solver script, run by hand on the same top layout
+(`make signoff 4`), reads 1.23% on VDD and 1.10% on VSS. The top's drop maps
+are `runs/talc_fas_drop_VDD.png` and `runs/talc_fas_drop_VSS.png`.
 
 ## Outline
 
 | Level | Die (um) | Core (um) | Cells as placed |
 |---|---|---|---|
-| slice | 209.14 x 143.91 (30,098 um2) | 208.06 x 142.83 (29,717 um2) | 34,711 and 8 memories |
-| top | 478.28 x 312.39 (149,410 um2) | 477.74 x 311.85 (148,983 um2) | 15,894 and 4 slices |
-| both levels | | | 154,738 and 32 memories |
+| slice | 209.14 x 143.91 (30,098 um2) | 208.06 x 142.83 (29,717 um2) | 34,653 and 8 memories |
+| top | 478.28 x 312.39 (149,410 um2) | 477.74 x 311.85 (148,983 um2) | 16,246 and 4 slices |
+| both levels | | | 154,858 and 32 memories |
 
-From the outline check of `make signoff 3`.
+From the outline check of `make signoff 5`.
 
 ## RTL freeze
 
