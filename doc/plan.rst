@@ -868,9 +868,14 @@ On that trial's patched database the equiv check passed against the aligned
 synthesis of the patched RTL, and the frozen check found no start cell moved
 or resized.
 
-New cells start at the mean position of the cells that they connect to and
-are legalised with every start cell locked, so they settle beside the output
-controllers and the read path. Each new flop takes the nearest leaf of the
+New cells start at the mean position of the cells that they connect to,
+each tap at the pin of its start net nearest to its loads, and are then
+placed by the global placer (routability-driven, target density 0.65) and
+legalised, with every start cell locked. Placed at the means alone, the
+cones packed into a few bins of the output controllers (up to 76% of their
+area in cells, against about 55% before), the global router's wire length
+rose 30% over the start's, and detailed routing stalled at about 1,000
+markers; the placer keeps the rise to 10% (record ``release_1_2_eco_2``). Each new flop takes the nearest leaf of the
 existing clock tree whose sinks are all registers without a path to or from a
 slice pin, at most six new sinks a leaf, and becomes the scan flop of the same
 drive and Vt, as scan insertion made the others. Each output's 32 flops form
@@ -888,7 +893,14 @@ left 4,402 gcells of overflow around the output controllers, and detailed
 routing fell from 35,930 markers to 3,199 in eight iterations of about five
 minutes. So the route stage keeps the wires of the clock tree and of the
 2,076 nets on port paths and routes every other signal net again, as the
-slice's own flow did. Its global route then ends with 3 gcells of overflow.
+slice's own flow did. Its global route then ends with 3 gcells of overflow. On the start without a
+patch the same stage converges as release 1.1's route did (16,211 markers to
+0 in eight iterations), which places the earlier stall in the patch's
+placement, not in the route. Keeping no wires, or the clock tree's alone,
+routed no better; padding the new cells, moving them out of crowded bins,
+and narrowing the global router's capacity there made it worse; M6, which
+would have relieved it, is above the slice's routing limit in the
+specification.
 The slice's frozen check keeps no routing, and the post-route timing stage
 judges the new wires on extracted parasitics.
 

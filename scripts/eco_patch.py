@@ -35,13 +35,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell functions for the net signatures")
     parser.add_argument("--start-def", required=True, help="DEF of the start database, for the cells it still has")
-    parser.add_argument("--complements", action="store_true",
-                        help="take start nets that equal a patch net's complement too, through an inverter")
-    parser.add_argument("--depth-slack", type=int, default=0,
-                        help="gate levels by which a start net may lie deeper than the patch's own")
-    parser.add_argument("--arrivals", help="latest arrival in ps of each gate output of the start")
-    parser.add_argument("--arrival-limit", type=float, default=0.0,
-                        help="arrival in ps up to which a start net may lie deeper than the patch's own")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -112,31 +105,15 @@ def main():
     # the shallowest of equal nets is taken, and only if it is no deeper than the patch's.
     start_depths = depths(start)
     new_depths = depths(new)
-    # A start net that equals the complement of a patch net serves too, through an inverter beside its
-    # driver: the two netlists often differ only in polarity, where ABC chose NAND for AND.
-    full = (1 << width) - 1
     start_by_value = {}
     for net, value in sorted(start_values.items()):
         driver = start.driver.get(net)
         if driver and driver[0] and not start.is_register(driver[0]) and database_name(driver[0]) in placed:
-            for polarity, signature in ((False, value), (True, value ^ full))[:1 + args.complements]:
-                depth = start_depths[net] + polarity
-                if signature not in start_by_value or depth < start_by_value[signature][0]:
-                    start_by_value[signature] = (depth, driver, polarity)
-    # A deeper start net serves as well if it arrives early enough at the slow corner in the start itself
-    arrivals = {}
-    if args.arrivals:
-        for line in open(args.arrivals):
-            cell, pin, arrival = line.split()
-            arrivals[(cell, pin)] = float(arrival)
-
-    def early(value):
-        cell, pin = start_by_value[value][1]
-        return arrivals.get((database_name(cell), pin), float("inf")) <= args.arrival_limit
-
-    matched = {net: start_by_value[value][1:] for net, value in new_values.items()
+            if value not in start_by_value or start_depths[net] < start_by_value[value][0]:
+                start_by_value[value] = (start_depths[net], driver)
+    matched = {net: start_by_value[value][1] for net, value in new_values.items()
                if value in start_by_value and 64 <= bin(value).count("1") <= width - 64
-               and (start_by_value[value][0] <= new_depths.get(net, 0) + args.depth_slack or early(value))}
+               and start_by_value[value][0] <= new_depths.get(net, 0)}
 
     cells, leaves = new.cone(added + changed, set(matched))
     for register in added:
@@ -153,8 +130,8 @@ def main():
             sys.exit(f"eco_patch: net {net} of the cone has no driver")
         name, pin = driver
         if name == "net":
-            (cell, pin), inverted = matched[net]
-            return f"{'inverted' if inverted else 'register'} {tcl_word(database_name(cell))} {pin}"
+            cell, pin = matched[net]
+            return f"register {tcl_word(database_name(cell))} {pin}"
         if name is None:
             sys.exit(f"eco_patch: the cone reaches input {pin}, and a port path may not change")
         if name in added:
@@ -205,8 +182,7 @@ def main():
             master, pins = new.instances[register]
             tcl.write(f"eco_rewire {tcl_word(database_name(register))} D {tcl_word(net_name(pins['D']))}\n")
     print(f"eco_patch: {len(added)} registers added, {len(changed)} changed, {len(cells)} cells in their cones, "
-          f"{len(leaves)} leaves, of which {sum(1 for net in leaves if net in matched)} start nets, "
-          f"{sum(1 for net in leaves if net in matched and matched[net][1])} of them inverted")
+          f"{len(leaves)} leaves, of which {sum(1 for net in leaves if net in matched)} start nets")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # Slice ECO of release 1.2: the patch of scripts/eco_patch.py on the final database of release 1.1, placed
-# beside its neighbours with every start cell locked, stitched into the scan chains and repaired
+# around the locked start cells, stitched into the scan chains and repaired
 
 source flow/common/session.tcl
 source flow/talc_slice/corners.tcl
@@ -38,7 +38,6 @@ set old_nets {}
 set new_cells {}
 set new_registers {}
 set leaf_nets {}
-set inverted_leaves 0
 
 proc eco_net {name} {
   global block nets
@@ -60,22 +59,6 @@ proc eco_leaf {name kind args} {
     }
     dict set nets $name $net
     lappend leaf_nets $net
-  } elseif {$kind eq "inverted"} {
-    # The complement of a start net, from an inverter beside the net's driver that serves as its tap
-    global db new_cells inverted_leaves
-    lassign $args driver pin
-    set inst [$block findInst $driver]
-    if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-      utl::error FLW 71 "leaf net of $driver $pin is not in the start database"
-    }
-    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] eco_tap_inverter_$inverted_leaves]
-    incr inverted_leaves
-    set net [odb::dbNet_create $block $name]
-    [$inverter findITerm A] connect [[$inst findITerm $pin] getNet]
-    [$inverter findITerm Y] connect $net
-    $inverter setLocation {*}[$inst getLocation]
-    lappend new_cells $inverter
-    dict set nets $name $net
   } else {
     utl::error FLW 69 "leaf $name: constants are not handled"
   }
@@ -203,8 +186,7 @@ set new_names [dict create]
 foreach cell $new_cells {
   dict set new_names [$cell getName] 1
 }
-set use_taps [expr {[info exists env(ECO_TAPS)] ? $env(ECO_TAPS) : 1}]
-foreach net [expr {$use_taps ? [lsort -unique $leaf_nets] : {}}] {
+foreach net [lsort -unique $leaf_nets] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
@@ -264,8 +246,7 @@ close $report
 
 # placement
 # Each new cell starts at the mean of the cells that it connects to, over a few passes, so that the
-# cones settle beside the output controllers and the read path. Wide nets pull nothing, and the taps stay
-# beside their drivers.
+# cones start beside the output controllers and the read path. Wide nets pull nothing.
 set placed [dict create]
 foreach cell $new_cells {
   dict set placed [$cell getName] [string match eco_tap_* [$cell getName]]
@@ -304,53 +285,52 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
   }
 }
+
 # Taps near their loads
-# A tap beside its start net's driver runs a second wire beside the start net's own into the output
-# controllers. Moved to the start net's pin nearest to the mean of its loads, the tap adds only a short
-# branch to the start net and a short net of its own.
-if {[info exists env(ECO_TAP_PLACE)] && $env(ECO_TAP_PLACE) eq "near"} {
-  set moved_taps 0
-  foreach cell $new_cells {
-    if {![string match eco_tap_* [$cell getName]]} {
-      continue
-    }
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm Y] getNet]
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $cell} {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-    }
-    if {!$count} {
-      continue
-    }
-    set mean_x [expr {$sum_x / $count}]
-    set mean_y [expr {$sum_y / $count}]
-    set best {}
-    foreach iterm [$input getITerms] {
-      set inst [$iterm getInst]
-      if {$inst eq $cell || ![dict exists $start_status [$inst getName]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $x $y]
-      }
-    }
-    if {$best ne {}} {
-      $cell setLocation [lindex $best 1] [lindex $best 2]
-      incr moved_taps
+# A tap beside its start net's driver would run a second wire beside the start net's own into the output
+# controllers, so each tap starts at its start net's pin nearest to the mean of its loads. The global
+# placement below then places the taps with the other new cells.
+set moved_taps 0
+foreach cell $new_cells {
+  if {![string match eco_tap_* [$cell getName]]} {
+    continue
+  }
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
     }
   }
-  puts "taps moved to the start pin nearest their loads: $moved_taps"
+  if {!$count} {
+    continue
+  }
+  set mean_x [expr {$sum_x / $count}]
+  set mean_y [expr {$sum_y / $count}]
+  set best {}
+  foreach iterm [$input getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $cell || ![dict exists $start_status [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  if {$best ne {}} {
+    $cell setLocation [lindex $best 1] [lindex $best 2]
+    incr moved_taps
+  }
 }
+puts "taps moved to the start pin nearest their loads: $moved_taps"
 
 set unplaced 0
 foreach cell $new_cells {
@@ -363,23 +343,17 @@ if {$unplaced} {
   utl::error FLW 76 "$unplaced new cells have no placed neighbour"
 }
 
-
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
-if {[info exists env(ECO_GPL_DENSITY)]} {
-  global_placement -routability_driven -density $env(ECO_GPL_DENSITY) -skip_io
-}
-set padding [expr {[info exists env(ECO_PADDING)] ? $env(ECO_PADDING) : 0}]
-if {$padding} {
-  set padded {}
-  foreach cell $new_cells {
-    lappend padded [sta::find_instance [$cell getName]]
-  }
-  set_placement_padding -instances $padded -left $padding -right $padding
-}
+# Global placement of the new cells around the locked start, driven by wire length and routability
+# The means alone piled the cones into the output controllers, where detailed routing then stalled at about
+# 1,000 markers; spreading them by bins after that lengthened their wires and overflowed global routing.
+# With the placer the patch's wires were 13,000 um shorter, and detailed routing fell to 2 markers
+# (record release_1_2_eco_2).
+global_placement -routability_driven -density 0.65 -skip_io
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
 
@@ -532,85 +506,6 @@ foreach line $report_lines {
 }
 close $chains
 
-# spreading
-# The means pile the cones onto the output controllers and the read path: 10 um bins there went from
-# about 55% to 76% of their area in cells, and detailed routing then converged far more slowly than the
-# slice's own route. Each given cell in a bin above the target moves to the nearest bin of the logic rows
-# that stays within it. Bins count every cell but fillers; a bin whose start cells fill less than a
-# quarter of it lies under a memory or the ring, and takes none.
-proc spread {cells target} {
-  global block start_status
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set bin_area [expr {double($bin) * $bin}]
-  set start_fill [dict create]
-  set fill [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $bin_area}]
-    foreach table {fill start_fill} {
-      if {$table eq "start_fill" && ![dict exists $start_status [$inst getName]]} {
-        continue
-      }
-      if {![dict exists [set $table] $key]} {
-        dict set $table $key 0.0
-      }
-      dict set $table $key [expr {[dict get [set $table] $key] + $area}]
-    }
-  }
-  set moved 0
-  set seed 1
-  foreach cell $cells {
-    lassign [$cell getLocation] x y
-    set from [list [expr {$x / $bin}] [expr {$y / $bin}]]
-    if {[dict get $fill $from] <= $target} {
-      continue
-    }
-    set master [$cell getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $bin_area}]
-    lassign $from bx by
-    set to {}
-    for {set radius 1} {$radius <= 6 && $to eq {}} {incr radius} {
-      for {set dx -$radius} {$dx <= $radius} {incr dx} {
-        foreach dy [lsort -unique [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]]] {
-          set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
-          if {![dict exists $start_fill $key] || [dict get $start_fill $key] < 0.25
-              || [dict get $fill $key] + $area > $target} {
-            continue
-          }
-          if {$to eq {} || [dict get $fill $key] < [dict get $fill $to]} {
-            set to $key
-          }
-        }
-      }
-    }
-    if {$to eq {}} {
-      continue
-    }
-    # a point of the bin drawn by a fixed generator, so that the moved cells don't pile at its centre
-    lassign $to tx ty
-    set seed [expr {($seed * 1103515245 + 12345) % 2147483648}]
-    set px [expr {$seed % $bin}]
-    set seed [expr {($seed * 1103515245 + 12345) % 2147483648}]
-    set py [expr {$seed % $bin}]
-    $cell setLocation [expr {$tx * $bin + $px}] [expr {$ty * $bin + $py}]
-    dict set fill $from [expr {[dict get $fill $from] - $area}]
-    dict set fill $to [expr {[dict get $fill $to] + $area}]
-    incr moved
-  }
-  set over 0
-  dict for {key value} $fill {
-    if {$value > $target} {
-      incr over
-    }
-  }
-  puts "spreading: $moved of [llength $cells] cells moved, target [format %.2f $target], $over bins above it"
-}
-
 # repair
 # Start cells and start nets are kept from the resizer, so only new cells change and new buffers go in on
 # new nets alone. The resizer stops on a start net with a kept load (RSZ-3006). Timing comes from placement
@@ -641,35 +536,6 @@ estimate_parasitics -placement
 report_corners
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-
-# New cells with setup slack to spare are spread out of the crowded bins, and setup is repaired again
-set spread_target [expr {[info exists env(ECO_SPREAD)] ? $env(ECO_SPREAD) : 0}]
-set spread_slack [expr {[info exists env(ECO_SPREAD_SLACK)] ? $env(ECO_SPREAD_SLACK) : 40}]
-if {$spread_target > 0} {
-  set movable {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]] || [string match eco_tap_* [$inst getName]]} {
-      continue
-    }
-    set worst {}
-    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && ($worst eq {} || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-    if {$worst ne {} && $worst > $spread_slack} {
-      lappend movable $inst
-    }
-  }
-  spread $movable $spread_target
-  detailed_placement -max_displacement {60 30}
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-}
 repair_timing -hold -hold_margin 15 -verbose
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement -max_displacement {60 30}
