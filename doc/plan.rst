@@ -820,7 +820,9 @@ write only under ``build/eco``:
        left dead, places, clocks, stitches and repairs
    * - route
      - every signal net routed again, globally and in detail, except the
-       nets of the port paths, whose wires stay with the clock tree's
+       nets of the port paths, whose wires stay with the clock tree's; after
+       15 iterations the nets at the router's remaining markers and those of
+       the cells within 3 um of them are routed again, up to three rounds
    * - finish
      - the start's fillers back where no new cell landed, the gaps filled
    * - views
@@ -879,8 +881,13 @@ markers; the placer keeps the rise to 10% (record ``release_1_2_eco_2``). Each n
 existing clock tree whose sinks are all registers without a path to or from a
 slice pin, at most six new sinks a leaf, and becomes the scan flop of the same
 drive and Vt, as scan insertion made the others. Each output's 32 flops form
-one segment spliced into the chain in front of the nearest chain flop, so two
-chains grow from 488 or 489 to 520 or 521 flops, under the limit of 700.
+one segment spliced into the chain in front of the nearest chain flop. With
+the cones placed at their neighbours' means, two chains grew from 488 or 489
+to 520 or 521 flops; with the global placement both segments land nearest to
+chain 2, which grows to 552 flops, under the limit of 700, while the others
+keep 488 or 489 (record ``release_1_2_eco_2``). Shift then takes 13% more
+cycles than the longest other chain needs; choosing the nearest flop of a
+chain not yet lengthened would even them, and is not in this flow.
 Repair works on placement estimates with the slice flow's margins at global
 route (10 ps setup, 15 ps hold), and start cells and start nets are kept from
 it, so that only new cells are sized and new buffers go only on new nets.

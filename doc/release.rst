@@ -26,10 +26,16 @@ budgets and clocks are release 1.1's.
   signoff`` on a checkout of commit aad9961.
 
 Release 1.2 is not signed off yet: no clean-checkout ``make signoff`` of it
-has completed. The trial of the slice ECO on release 1.1's slice has the run record
-``release_1_2_eco_1``. Its patched database passed the equiv,
-frozen and scan shift checks, and its detailed route was still converging
-(1,101 markers after nine iterations) around the patched output controllers.
+has completed. The first trial of the slice ECO on release 1.1's slice has
+the run record ``release_1_2_eco_1``: its patched database passed the equiv,
+frozen and scan shift checks, and its detailed route stalled near 1,000
+markers around the patched output controllers. The second,
+``release_1_2_eco_2``, traced that to the patch's placement and replaced it
+with routability-driven global placement of the new cells around the locked
+start (commit 3ea45fb), under which detailed routing fell from 21,772 to 2
+markers and the scan shift check passed; the route stage now routes the nets
+at the last markers again. Post-route timing, the views and their comparison,
+and both ECO sign-off runs have no result yet.
 
 Release 1.1
 -----------

@@ -146,9 +146,12 @@ the shifted data, and test patterns must allow for it.
 Lengths are from the chain reports of the final layouts of ``make signoff
 5``, against a limit of 700. Release 1.2's ECO adds the 64
 ``CUTOVER_TIMESTAMP`` flops of each slice as two segments of 32, each
-spliced into the chain that passes nearest to it, so two chains of each slice
-hold 520 flops (chains 2 and 4 in the trial on ``make signoff 5``'s slice,
-where the scan shift check passed on all ten chains). A slice chain runs from
+spliced into the chain that passes nearest to it. In the first trial on
+``make signoff 5``'s slice two chains held 520 flops (chains 2 and 4), and
+the scan shift check passed on all ten chains; with the global placement of
+the ECO's cells (record ``release_1_2_eco_2``) both segments join chain 2,
+which holds 552; the scan shift check passed on all ten chains of that patched
+database before routing. A slice chain runs from
 its top pin straight to the slice pin and back, so no chain crosses a level
 or mixes clocks, and no lock-up latch is needed. Hold on the shift paths
 between the top pins and the first and last flops is timed in the

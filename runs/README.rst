@@ -320,3 +320,15 @@ view, so they are estimates.
      - 0 (all signal nets but the clock tree and port paths routed again)
      - 1,101 after nine iterations, still converging
      - 3,019 cells added, 377 removed
+   * - ``release_1_2_eco_2``
+     - trials of the slice ECO's placement and route on make signoff 5's
+       slice: a control without the patch, kept wires, padding, spreading,
+       smaller patches, global placement of the new cells; route to 2
+       markers, scan shift check
+     - -3.8 (placement estimates, after repair, global placement)
+     - -5.1
+     - +13.2 (placement estimates)
+     - 0 (global wire length 468,350 um, +10% on the start's)
+     - 2 after 29 iterations (stopped); the route stage now routes the nets
+       at the last markers again
+     - 3,047 cells added, 377 removed

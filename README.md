@@ -34,11 +34,17 @@ database and is only streamed again with the ECO slice (plan, section Release
 1.2 ECO). `signoff/talc_slice_eco.toml` and `signoff/talc_fas_eco.toml` judge
 it, with frozen tables against release 1.1's layouts. Release 1.2 is not
 signed off yet: its clean-checkout `make signoff` has not completed, and the
-figures below are release 1.1's. The trial of the slice ECO on release 1.1's
-slice (run record `release_1_2_eco_1`) passed the equiv and frozen checks and
-the scan shift check on its patched database, but its detailed route still
-held 1,101 markers after nine iterations around the patched output
-controllers, so the ECO's routing is the open item.
+figures below are release 1.1's. The first trial of the slice ECO on release
+1.1's slice (run record `release_1_2_eco_1`) passed the equiv, frozen and scan
+shift checks on its patched database, but its detailed route stalled near
+1,000 markers. The second (`release_1_2_eco_2`) found the cause in the
+patch's placement, not in the route (the same route stage converges on the
+slice without the patch), and the patch stage now places the new cells by
+routability-driven global placement around the locked start: global wire
+length fell from 30% to 10% over the start's, and detailed routing from
+21,772 to 2 markers. The route stage routes the nets at the last markers
+again; its post-route timing, views and the sign-off runs of both ECO levels
+are the open items.
 
 Release 1.0 (`make signoff 3`) had signed off each level but missed three
 of the project's own checks at the boundary between the levels. Release 1.1
