@@ -126,9 +126,14 @@ between the supply vias of one M5 strap pair at x 76.4 to 76.7 um, y 8.6 to
 10.8 um (shorts and spacing to VDD and VSS). So the route stage (commit 3ea45fb) now stops the router after 15
 iterations and, while markers remain, routes again the nets of the markers and
 the signal nets of every cell within 3 um of them, globally and in detail, up
-to three rounds. The same placement under that stage was still routing when
-this record was written; the global route repeated the trial's exactly
-(682,328 of 2,167,881 track units, no overflow), as did iteration 0.
+to three rounds. The same placement under that stage (``make eco-slice`` on the trial's
+patched database) repeated the trial exactly: global route 682,328 of
+2,167,881 track units with no overflow, and 21,772, 3,590, 2,567, 546, 193,
+129, 87, 71, 71, 16, 16, 6, 6, 6 and 6 markers in iterations 0 to 14. Its
+first marker round routed 443 nets again; global routing of them ended
+without error, and detailed routing was at iteration 0 of that round (929
+markers at 40% of the design) when this record was written, so whether the
+rounds clear the last markers is not known yet.
 
 Not run here
 ------------
