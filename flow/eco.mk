@@ -40,7 +40,11 @@ ECO_LEFS      := $(addprefix $(SLICE_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.
 ECO_LIBERTY   := $(foreach file,$(sort $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)), \
                    $(if $(findstring FAKE,$(file))$(findstring SRAM,$(file)),,$(file)))
 
-eco_slice_stage = BUILD_DIR=$(ECO_SLICE) openroad -no_init -exit $(1) > $(2) 2>&1 || (tail -25 $(2); exit 1)
+# The stages run without address randomisation. The global placer's result hangs on the order of pointers: two
+# clean-checkout runs of one patch stage gave two placements (setup after repair +11.2 and +6.6 ps), with one
+# thread too, and two runs under setarch -R gave the same database byte for byte (record release_1_2_eco_3).
+eco_slice_stage = BUILD_DIR=$(ECO_SLICE) setarch $$(uname -m) -R openroad -no_init -exit $(1) > $(2) 2>&1 \
+  || (tail -25 $(2); exit 1)
 
 .PHONY: eco-slice eco-slice-views eco-top eco-final
 
