@@ -43,9 +43,10 @@ ci-top: top-synth
 
 # Full sign-off from a clean checkout. Release 1.1's slice is built to GDS; its ECO then runs beside the slice's
 # views and release 1.1's top. The ECO slice is signed off meanwhile, the top's ECO streams release 1.1's top
-# again with the ECO slice, and the top's run and the project's own checks follow on the ECO's data. Both runs
-# record their figures in runs/signoff.csv, to be committed with the run's record. It takes hours and runs
-# outside CI.
+# again with the ECO slice, and the top's run and the project's own checks follow on the ECO's data. At each
+# level a first run records its figures in runs/signoff.csv, to be committed with the run's record, and a second
+# applies the release bars, which compare the figures with that record: signoff takes --record and --release
+# only in runs of their own. It takes hours and runs outside CI.
 ECO_CHECKS = CHECKS_BUILD=build/checks_eco CHECK_SLICE_DB=$(ECO_SLICE)/6_final.odb CHECK_TOP_DB=$(ECO_TOP)/6_final.odb \
   CHECK_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.rpt CHECK_TOP_CHAINS=$(ECO_TOP)/scan_chains.rpt \
   SIGNOFF_SLICE_OUT=build/signoff/talc_slice_eco SIGNOFF_TOP_OUT=build/signoff/talc_fas_eco \
@@ -56,14 +57,16 @@ signoff:
 	$(MAKE) slice-final || status=1; \
 	mkdir -p build/signoff; \
 	( $(MAKE) eco-slice eco-slice-views eco-except-check && \
-	  signoff run signoff/talc_slice_eco.toml -j $(SIGNOFF_CORES) --record --release ) \
+	  signoff run signoff/talc_slice_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/talc_slice_eco_record && \
+	  signoff run signoff/talc_slice_eco.toml -j $(SIGNOFF_CORES) --release ) \
 	  > build/signoff/talc_slice_eco.log 2>&1 & eco_run=$$!; \
 	$(MAKE) slice-views FAS_SLICE_DB=$(SLICE_BUILD)/6_final.odb || status=1; \
 	$(MAKE) top-final || status=1; \
 	wait $$eco_run || status=1; \
 	cat build/signoff/talc_slice_eco.log; \
 	$(MAKE) eco-top eco-views-compare || status=1; \
-	signoff run signoff/talc_fas_eco.toml -j $(SIGNOFF_CORES) --record --release || status=1; \
+	signoff run signoff/talc_fas_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/talc_fas_eco_record && \
+	  signoff run signoff/talc_fas_eco.toml -j $(SIGNOFF_CORES) --release || status=1; \
 	$(MAKE) drop-maps $(ECO_CHECKS) || status=1; \
 	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) views SLICE_BUILD=$(ECO_SLICE) FAS_BUILD=$(ECO_TOP) VIEWS_DIR=$(ECO_BUILD)/views || status=1; \

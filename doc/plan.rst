@@ -908,6 +908,32 @@ routed no better; padding the new cells, moving them out of crowded bins,
 and narrowing the global router's capacity there made it worse; M6, which
 would have relieved it, is above the slice's routing limit in the
 specification.
+The detailed router stops after 15 iterations. On the trial's patch its last
+six markers then sat on the M4 pads of the via stacks under one M5 strap pair,
+where the patch had put new cells under the straps among the start's; routing
+their nets again left the same six. So each of up to three marker rounds
+first moves the new cells on the strap columns within 3 um of a marker to the
+nearest free site off both straps (within 1 um up or down and 4 um across),
+then routes again the markers' nets and the signal nets of the cells around
+them, port-path nets excepted. On the trial that round ended at 0 markers,
+but on the placements of two clean-checkout runs the same spot kept 5 and 12
+markers after it, with start nets among them (record ``release_1_2_eco_3``).
+Start cells never move here.
+
+Routing every start signal net again also costs the start its timing: the
+global router has no timing there, and after routing the first clean-checkout
+run missed setup by up to 136.6 ps on memory write-data paths of the start,
+beside misses of the new ``cutover_timestamp`` logic, where release 1.1 met
+every path. With the start's wires kept, the global route of the patch's nets
+alone overflowed 56 gcells on that run's placement, against 4,402 with the
+cones at their neighbours' means, so routing the patch's nets and only the
+start nets at the overflow is the route that the record points to next.
+It is not in this flow yet.
+
+The ECO stages run under ``setarch -R``, without address randomisation: the
+global placer's result depended on the order of pointers, and two runs of the
+patch stage without it gave different placements, with one thread as well.
+Under it two runs gave the same database byte for byte.
 The slice's frozen check keeps no routing, and the post-route timing stage
 judges the new wires on extracted parasitics.
 

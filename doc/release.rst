@@ -25,17 +25,21 @@ budgets and clocks are release 1.1's.
   ``signoff/talc_slice.toml`` and ``signoff/talc_fas.toml``, or by ``make
   signoff`` on a checkout of commit aad9961.
 
-Release 1.2 is not signed off yet: no clean-checkout ``make signoff`` of it
-has completed. The first trial of the slice ECO on release 1.1's slice has
-the run record ``release_1_2_eco_1``: its patched database passed the equiv,
-frozen and scan shift checks, and its detailed route stalled near 1,000
-markers around the patched output controllers. The second,
-``release_1_2_eco_2``, traced that to the patch's placement and replaced it
-with routability-driven global placement of the new cells around the locked
-start (commit 3ea45fb), under which detailed routing fell from 21,772 to 2
-markers and the scan shift check passed; the route stage now routes the nets
-at the last markers again. Post-route timing, the views and their comparison,
-and both ECO sign-off runs have no result yet.
+Release 1.2 is not signed off yet. The first trial of the slice ECO on
+release 1.1's slice has the run record ``release_1_2_eco_1``: its patched
+database passed the equiv, frozen and scan shift checks, and its detailed
+route stalled near 1,000 markers around the patched output controllers. The
+second, ``release_1_2_eco_2``, traced that to the patch's placement and
+replaced it with routability-driven global placement of the new cells around
+the locked start (commit 3ea45fb), under which detailed routing fell from
+21,772 to 2 markers and the scan shift check passed. The third,
+``release_1_2_eco_3``, ran clean-checkout ``make signoff`` of commits 7d65e55
+and 62198d7: the route stage, which routes every start signal net again,
+ended with 9 and 5 markers at one spot under a supply strap pair, and the
+first run, which went on, missed setup after routing on new and on start
+paths (-186.6 ps at SS after Vt swaps). Neither was signed off. The ECO
+stages now run without address randomisation (commit fa62397), since the
+patch's global placement had changed from run to run.
 
 Release 1.1
 -----------

@@ -332,3 +332,16 @@ view, so they are estimates.
      - 2 after 29 iterations (stopped); the route stage now routes the nets
        at the last markers again
      - 3,047 cells added, 377 removed
+   * - ``release_1_2_eco_3``
+     - the route stage's marker rounds on the trial and on two
+       clean-checkout ``make signoff`` runs (7d65e55, 62198d7), the first run
+       to its ECO slice's timing; run-to-run placement; global routes with
+       the start's wires kept
+     - -186.6 (7d65e55, SS after routing and Vt swaps, 40 endpoints)
+     - -1,766.4 (same)
+     - +7.1 (same, FF)
+     - 0 (every start signal net routed again); 56 gcells with the start's
+       wires kept
+     - trial 0 after one round; clean-checkout runs 9 and 5 after their
+       rounds
+     - 3,046 or 3,047 cells added, 377 removed

@@ -119,9 +119,9 @@ proc clear_strap_columns {windows} {
         && [in_windows $windows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         && [on_columns $columns [$box xMin] [$box xMax]]} {
       lappend movers $inst
-    } else {
-      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    # A mover's own sites stay taken, so that one left in place never overlaps another moved there
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
   set moved {}
   foreach inst $movers {
@@ -160,7 +160,6 @@ proc clear_strap_columns {windows} {
       }
     }
     if {$best eq {}} {
-      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
       continue
     }
     lassign $best cost row x

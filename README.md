@@ -42,9 +42,17 @@ patch's placement, not in the route (the same route stage converges on the
 slice without the patch), and the patch stage now places the new cells by
 routability-driven global placement around the locked start: global wire
 length fell from 30% to 10% over the start's, and detailed routing from
-21,772 to 2 markers. The route stage routes the nets at the last markers
-again; its post-route timing, views and the sign-off runs of both ECO levels
-are the open items.
+21,772 to 2 markers. The third (`release_1_2_eco_3`) ran two clean-checkout
+`make signoff`s of the ECO. Neither is signed off: the route stage, which
+routes every start signal net again, ended with 9 and 5 markers at one spot
+under a supply strap pair, and on the first run, which went on, the start's
+rerouted nets and the new logic missed setup after routing (-186.6 ps at SS
+after Vt swaps; release 1.1 had +13.5 ps). The record also found that the
+patch's global placement changed from run to run; the ECO stages now run
+without address randomisation, under which two runs gave the same database.
+The next route stage keeps the start's wires and routes again only the start
+nets at the global router's overflow: with the start's wires kept, routing
+only the patch's nets overflowed 56 gcells.
 
 Release 1.0 (`make signoff 3`) had signed off each level but missed three
 of the project's own checks at the boundary between the levels. Release 1.1
