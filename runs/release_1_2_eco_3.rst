@@ -180,3 +180,62 @@ The route stage's global router runs without timing (GRT-0300, critical nets
 flow gets whatever the congestion leaves it, and the timing stage may only
 swap a start cell's Vt. That is a second reason, beside the markers, to route
 fewer start nets again.
+
+The rest of the first run
+-------------------------
+
+``make signoff`` of 7d65e55 ran on after the markers and the timing misses.
+Its slice sign-off did not start: ``signoff`` refused ``--record`` together
+with ``--release`` (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), and so did the top's. The Makefile
+now records each ECO level in one run and applies the release bars in a
+second.
+
+The view comparison failed on 3,037 arcs: every interface group at every
+corner moved over its limit. At SS the clock insertion rose 9.53 ps (limit
+5), hold of the slice inputs lost up to 17.67 ps (``bist_*``) and 26.79 ps
+(``test_*``), setup of the outputs up to 20.71 ps (``regbus_*``), and the
+``test_*`` pins up to 97.41 ps of setup; output pin capacitance changed by up
+to 2.95 fF on ``egress_*``. The port paths kept their wires, so these moves
+come from the clock tree's new loads and from the neighbours of kept wires,
+all routed again, which the route stage had been expected to leave at a few
+picoseconds. Under finding E3 of the design review this alone stops the ECO
+as built: the boundary must stay within the limits, and routing every start
+net again moves it.
+
+Own checks on the ECO data, as that run left them: scan shift PASS (10 of 10
+slice chains, 48 of 48 top chains), four-state PASS, SLVT share PASS, outline
+PASS; the SRAM slack, clock tree and flat timing checks FAIL, because the
+top's sign-off that writes their parasitics did not run (they report the
+missing files rather than pass). The drop maps failed for the same reason.
+
+A ``signoff run`` of ``signoff/talc_slice_eco.toml`` by hand on that run's
+ECO slice (without ``--record`` or ``--release``) had passed lock, size,
+structure, design, placement, frozen (6 of 6: no start cell moved or
+resized), lvs, grid and macros when this record was written; its timing,
+drc, equiv and the rest were still running.
+
+Trials on the next route
+------------------------
+
+Run on that run's patched database (four threads):
+
+* Start wires kept, only the patch's 4,117 nets without wires routed
+  globally: 56 gcells of overflow, each by one track. Routing again the 2,314
+  start nets whose guides lie within 1 um of those gcells left the same 56,
+  so the overflow there is the cells' own pin access under the straps rather
+  than start wires passing through.
+* ``repair_timing -setup`` after routing, with every start cell
+  ``dont_touch`` and the port nets kept: OpenROAD stopped with signal 11 in
+  its first pass (WNS -186.6 ps, 50 endpoints). Not pursued further here.
+* The patch stage with every new cell on a strap column moved off it after
+  the last legalisation (432 of 455 moved; setup -4.0 ps after repair on
+  placement estimates), then the route stage: iteration 0 ended at 21,697
+  markers, and the run was still routing when this record was written.
+
+Not run here
+------------
+
+The equiv check and the gate-level simulation on an ECO netlist, both ECO
+sign-off runs under the Makefile as it now stands, and any route that keeps
+the start's wires to detailed routing. Release 1.2 is not signed off.
