@@ -37,7 +37,10 @@ the locked start (commit 3ea45fb), under which detailed routing fell from
 and 62198d7: the route stage, which routes every start signal net again,
 ended with 9 and 5 markers at one spot under a supply strap pair, and the
 first run, which went on, missed setup after routing on new and on start
-paths (-186.6 ps at SS after Vt swaps). Neither was signed off. The ECO
+paths (-186.6 ps at SS after Vt swaps) and failed the view comparison on
+3,037 arcs. Neither was signed off. ``make signoff`` now records each ECO
+level in one sign-off run and applies the release bars in a second, since
+``signoff`` takes ``--record`` and ``--release`` only apart. The ECO
 stages now run without address randomisation (commit fa62397), since the
 patch's global placement had changed from run to run.
 

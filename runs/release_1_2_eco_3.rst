@@ -223,8 +223,9 @@ Run on that run's patched database (four threads):
 * Start wires kept, only the patch's 4,117 nets without wires routed
   globally: 56 gcells of overflow, each by one track. Routing again the 2,314
   start nets whose guides lie within 1 um of those gcells left the same 56,
-  so the overflow there is the cells' own pin access under the straps rather
-  than start wires passing through.
+  which points at the cells' own pin access under the straps rather than at
+  start wires passing through (the nets were chosen by their guides, not by
+  their wires).
 * ``repair_timing -setup`` after routing, with every start cell
   ``dont_touch`` and the port nets kept: OpenROAD stopped with signal 11 in
   its first pass (WNS -186.6 ps, 50 endpoints). Not pursued further here.

@@ -47,12 +47,13 @@ length fell from 30% to 10% over the start's, and detailed routing from
 routes every start signal net again, ended with 9 and 5 markers at one spot
 under a supply strap pair, and on the first run, which went on, the start's
 rerouted nets and the new logic missed setup after routing (-186.6 ps at SS
-after Vt swaps; release 1.1 had +13.5 ps). The record also found that the
-patch's global placement changed from run to run; the ECO stages now run
-without address randomisation, under which two runs gave the same database.
-The next route stage keeps the start's wires and routes again only the start
-nets at the global router's overflow: with the start's wires kept, routing
-only the patch's nets overflowed 56 gcells.
+after Vt swaps; release 1.1 had +13.5 ps), and the comparison of its views
+with release 1.1's failed on 3,037 arcs (clock insertion +9.5 ps at SS). The
+record also found that the patch's global placement changed from run to run;
+the ECO stages now run without address randomisation, under which two runs
+gave the same database. So the route must keep the start's wires: a global
+route of the patch's nets alone among them overflowed 56 gcells, and that
+route is the open item.
 
 Release 1.0 (`make signoff 3`) had signed off each level but missed three
 of the project's own checks at the boundary between the levels. Release 1.1
