@@ -926,9 +926,10 @@ run missed setup by up to 136.6 ps on memory write-data paths of the start,
 beside misses of the new ``cutover_timestamp`` logic, where release 1.1 met
 every path. With the start's wires kept, the global route of the patch's nets
 alone overflowed 56 gcells on that run's placement, against 4,402 with the
-cones at their neighbours' means, so routing the patch's nets and only the
-start nets at the overflow is the route that the record points to next.
-It is not in this flow yet.
+cones at their neighbours' means; routing again the start nets there left
+the same 56. The same run's views moved over every limit of the view
+comparison (clock insertion +9.5 ps at SS), so the start's wires must be
+kept. A route that does so and ends clean is not in this flow yet.
 
 The ECO stages run under ``setarch -R``, without address randomisation: the
 global placer's result depended on the order of pointers, and two runs of the
