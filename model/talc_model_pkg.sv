@@ -206,6 +206,8 @@ package talc_model_pkg;
     bit [31:0] current_offset;
     bit [15:0] sequence_offset;
     bit [15:0] last_sequence;
+    bit [31:0] cutover_timestamp;
+    talc_packet cutover_packet;
     talc_entry current_list[$];
     talc_entry pending_list[$];
     longint pending_position;
@@ -269,6 +271,8 @@ package talc_model_pkg;
       sequence_offset = 0;
       // Until the first packet after the main reset the next sequence number is 0
       last_sequence = 16'hFFFF;
+      cutover_timestamp = 0;
+      cutover_packet = null;
       current_list.delete();
       pending_list.delete();
       pending_position = 0;
@@ -427,9 +431,11 @@ package talc_model_pkg;
 
     string last_error;
 
-    // Offsets that rewrite the first word of the packet that egress_start accepted
+    // Offsets that rewrite the first word of the packet that egress_start accepted, and whether
+    // that packet is the one that the output's last cutover took
     bit [15:0] start_sequence_offset;
     bit [31:0] start_current_offset;
+    bit start_cutover;
 
     function new(int depth);
       this.depth = depth;
@@ -966,6 +972,8 @@ package talc_model_pkg;
       out.current_valid = 1;
       out.current_flow = out.pending_flow;
       out.cutovers++;
+      out.cutover_timestamp = p.timestamp + out.current_offset;
+      out.cutover_packet = p;
       out.arm = 0;
       out.force_cutover = 0;
       out.marker_seen = 0;
@@ -1022,6 +1030,7 @@ package talc_model_pkg;
         out.last_sequence = sent_sequence;
         start_sequence_offset = out.carried_sequence_offset;
         start_current_offset = out.carried_current_offset;
+        start_cutover = 0;
         out.carried = null;
         out.egress_remaining = p.words;
         out.idle_since = cycle;
@@ -1061,6 +1070,9 @@ package talc_model_pkg;
       out.idle_since = cycle;
       start_sequence_offset = out.sequence_offset;
       start_current_offset = out.current_offset;
+      start_cutover = out.cutover_packet == p;
+      if (start_cutover)
+        out.cutover_packet = null;
       return p;
     endfunction
 
@@ -1218,6 +1230,7 @@ package talc_model_pkg;
           4'h8: begin low = out.misses.low; high = out.misses.high; end
           4'h9: begin low = out.overruns.low; high = out.overruns.high; end
           4'hA: begin low = out.malformed.low; high = out.malformed.high; end
+          4'hB: begin low = out.cutover_timestamp; high = low; end
           default: ;
         endcase
       end

@@ -241,6 +241,7 @@ module talc_slice
   logic [15:0]                 sequence_offset [2];
   logic [31:0]                 cutovers [2];
   logic [31:0]                 misses [2];
+  logic [31:0]                 cutover_timestamp [2];
   logic [31:0]                 overrun_drops [2];
   logic [31:0]                 malformed_drops [2];
   logic [1:0]                  slot_current_of [2];
@@ -395,6 +396,7 @@ module talc_slice
       .misses               (misses[out]),
       .overrun_drops        (overrun_drops[out]),
       .malformed_drops      (malformed_drops[out]),
+      .cutover_timestamp    (cutover_timestamp[out]),
       .role                 (role[out]),
       .slot_current         (slot_current_of[out]),
       .slot_clear           (slot_clear_of[out]),
@@ -499,6 +501,7 @@ module talc_slice
         REGISTER_MISSES:          read_value = misses[out];
         REGISTER_OVERRUN_DROPS:   read_value = overrun_drops[out];
         REGISTER_MALFORMED_DROPS: read_value = malformed_drops[out];
+        REGISTER_CUTOVER_TIMESTAMP: read_value = cutover_timestamp[out];
         default:                  read_value = '0;
       endcase
     end

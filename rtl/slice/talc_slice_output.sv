@@ -29,6 +29,7 @@ module talc_slice_output
   output logic [31:0]                 misses,
   output logic [31:0]                 overrun_drops,
   output logic [31:0]                 malformed_drops,
+  output logic [31:0]                 cutover_timestamp,
 
   // Roles and control of the two slots
   output logic                        role,
@@ -325,6 +326,18 @@ module talc_slice_output
   end
 
   assign cutover_status = {searching, forced, arm};
+
+  // Timestamp that the first packet of the new source carries at the egress. In the cycle after the
+  // swap the new current slot's head is the matched packet and CURRENT_OFFSET is the one that the
+  // egress adds, so the sum is the egress's rewrite of that packet. It is taken at the edge at which
+  // CUTOVERS counts the cutover.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cutover_timestamp <= '0;
+    end else if (swap_event) begin
+      cutover_timestamp <= slot_head_timestamp[current] + current_offset;
+    end
+  end
 
   // Drop reason of a packet
   // A packet that a slot drops for room is counted at its last word, so that one longer than 128

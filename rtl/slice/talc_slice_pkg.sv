@@ -26,6 +26,7 @@ package talc_slice_pkg;
   localparam logic [3:0] REGISTER_MISSES          = 4'h8;
   localparam logic [3:0] REGISTER_OVERRUN_DROPS   = 4'h9;
   localparam logic [3:0] REGISTER_MALFORMED_DROPS = 4'hA;
+  localparam logic [3:0] REGISTER_CUTOVER_TIMESTAMP = 4'hB;
 
   localparam logic [23:0] WAIT_LIMIT_RESET = 24'h00FFFF;
 
