@@ -59,7 +59,7 @@
       "+test=bist,bist_wait",
       "+test=reset_main",
       "+test=reset_register",
-      "+test=registers,register_patterns,malformed_carry"
+      "+test=registers,register_patterns,malformed_carry,cutover_timestamp,timestamp_before_egress,timestamp_memory_test"
     ],
     "timescale": "1ns/1ps"
   },
