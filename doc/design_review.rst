@@ -39,7 +39,7 @@ verification plan.
        whole wait, so the current ring overran in every frame.
      - serious
      - The wait also ends when the current slot has fewer than 128 free words
-       or no free descriptor.
+       or at most one free descriptor.
      - bench run ``nomatch`` (dead source, and the current flow with a wrong offset)
    * - R4
      - After reset, or after a memory test, an output has no current source,

@@ -256,8 +256,8 @@ What the chip provides
 
 On the south edge, beside the fabric tiles, the chip provides:
 
-* ``clk`` at 1.125 GHz from the root shared with the fabric tiles, with at
-  most 43.7 ps of insertion at SS from that root to our pin
+* ``clk`` at 1.125 GHz from the root shared with the fabric tiles, with no
+  more insertion at SS from that root to our pin than section Clock leaves
 * the ingress source and the egress sink, each registered close to the
   pins, so that their paths fit in the budgets above
 * ``rst_n``, held low for at least 16 cycles of ``clk``

@@ -132,6 +132,8 @@ byte order:
      - 4 (high) to 7 (low)
      - ``{data[39:32], data[47:40], data[55:48], data[63:56]}``
 
+The marker is read from ``data[15]`` even when ``keep`` leaves out byte 1.
+
 A packet is a *frame start* when the previous packet of the same flow carried
 the marker. A flow that has sent no packet since the main reset has no frame
 start until after its first packet with the marker. The frame start state of a
@@ -212,7 +214,8 @@ Every packet that an output drops counts once, in one of its two counters. A
 packet that a slot drops for room is counted at its last word, so a packet
 longer than 128 words counts in ``MALFORMED_DROPS`` alone, even when a slot
 dropped it for room before its 129th word. A packet that both slots of one
-output drop counts once.
+output drop counts once. A packet longer than 128 words is counted at its
+129th word.
 
 Packets that a slot has stored and then discards are not counted. This
 happens in the pending slot to make room, in either slot at a cutover (see
@@ -261,8 +264,9 @@ word of each sent packet has its sequence number and timestamp rewritten:
   modulo 2\ :sup:`16`
 * sent timestamp = stored timestamp + ``CURRENT_OFFSET``, modulo 2\ :sup:`32`
 
-All other bytes, including the marker and ``keep``, are sent unchanged. An
-output with no current source sends nothing.
+All other bytes, including the marker and ``keep``, are sent unchanged. Lanes
+outside ``keep`` carry no defined value. An output with no current source
+sends nothing.
 
 Egress
 ------
@@ -274,7 +278,10 @@ one output leave in the order in which they are sent, and ``out_port`` names
 the output.
 
 While ``out_ready`` is high, the egress sends one word per cycle whenever a
-packet is ready, so it carries 144 Gb/s. ``out_valid`` may fall between the
+packet is ready, so it carries 144 Gb/s. One word per cycle needs packets of
+at least 2 words spread over the four slices, or of at least 5 words from one
+slice. Shorter packets leave more slowly, and the rules of Drops apply to them.
+``out_valid`` may fall between the
 words of a packet. Once ``out_valid`` is high it stays high, with the word
 unchanged, until the word is transferred. When ``out_ready`` falls, words
 already in flight are kept in a port FIFO and no word is lost. Each cycle of
@@ -299,7 +306,8 @@ This is the normal case: the output has a current source, and ``force`` is 0.
    with the marker set (the end of a frame).
 2. The search starts when the current slot holds the next packet to be sent,
    and that packet is a frame start. If the next packet is not a frame start
-   (it was dropped in the slot), the output waits for the next frame end. Let
+   (it was dropped in the slot), the output waits for the next frame end. The
+   search starts once ``T``'s last word is stored. Let
    ``T`` be the stored timestamp of that packet. The target is
    ``T + CURRENT_OFFSET - PENDING_OFFSET`` (modulo 2\ :sup:`32`).
 3. While the search runs, the output sends nothing. The target is compared
@@ -315,7 +323,10 @@ This is the normal case: the output has a current source, and ``force`` is 0.
 5. The search ends without a match when ``WAIT_LIMIT`` cycles have passed
    since it started, or when the current slot has fewer than 128 free words or
    at most one free descriptor, whichever comes first. Both reserves leave room
-   for the packet that arrives while ``T`` is being sent. The output then counts a miss,
+   for the packet that arrives while ``T`` is being sent. A packet counts
+   against the descriptors once its last word is stored, and against the free
+   words from its first word. A search needs 4 cycles to find a match, so with
+   a ``WAIT_LIMIT`` below 4 it always ends without one. The output then counts a miss,
    sends the current frame start ``T`` and continues in the current slot. It
    stays armed and searches again at the next frame end.
 
@@ -330,7 +341,9 @@ With ``force`` set, the output waits for neither the marker nor a current frame
 start. It finishes the packet that it is sending, keeps sending its current
 flow, and cuts over at the first frame start that the pending slot stores after
 the arm, with no timestamp match. This also serves when the current source has
-stopped. The offsets change as for a matched cutover.
+stopped. The offsets change as for a matched cutover. A frame start that the
+pending slot discards before the cutover takes effect is no candidate, and the
+next one is taken.
 
 Output with no current source
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -339,7 +352,8 @@ After the main reset and after a memory test, an output has no current source.
 Such an output, once its pending source is enabled, takes the first frame
 start that the pending slot stores, whether or not it is armed or forced.
 ``SEQUENCE_OFFSET`` becomes 0 and ``CURRENT_OFFSET`` becomes
-``PENDING_OFFSET``.
+``PENDING_OFFSET``. A frame start that the pending slot discards before the
+cutover takes effect is no candidate, and the next one is taken.
 
 After a cutover
 ^^^^^^^^^^^^^^^
@@ -358,6 +372,7 @@ Registers
 Accesses use byte addresses and are word aligned (``csr_addr[1:0]`` is
 ignored). A read of an unmapped address returns zero and a write to it is
 ignored; both are acknowledged. A write to a read-only register is ignored.
+Bits that the tables do not name read as 0, and writes to them are ignored.
 Counters are 32 bits, wrap, and are cleared only by the main reset. Every
 register is cleared by the main reset unless the table gives another reset
 value.
@@ -536,7 +551,14 @@ Where requests meet
        offset applies to the next cutover
    * - write of ``CUTOVER`` while a search runs
      - with ``arm`` set: the search goes on, with ``force`` as written taking
-       effect at once. With ``arm`` clear: the search is abandoned as above
+       effect at once. ``T`` stays held, and the first frame start stored
+       after the write is taken as well as a match. With ``arm`` clear: the
+       search is abandoned as above
+   * - write of ``CUTOVER`` with ``arm`` set after a frame end was sent and
+       before ``T``
+     - the frame end is kept and the search starts from ``T``
+   * - write of ``WAIT_LIMIT`` while a search runs
+     - the new limit applies at once, counted from the search's start
    * - the same flow as current and pending source
      - allowed. A matched cutover then finds the same frame start and joins
        seamlessly
