@@ -942,9 +942,10 @@ Open weaknesses
 ---------------
 
 The cases below were found by reasoning over the RTL after the freeze, or by
-the mutant work. None is open now. Each one was either a real miss, fixed by an
-RTL change for its failing bench case, or turned out to be required behaviour,
-which the interface specification now states and a bench case checks. The
+the mutant work. One is open. Each of the others was either a real miss, fixed
+by an RTL change for its failing bench case, or turned out to be required
+behaviour, which the interface specification now states and a bench case
+checks. The
 cases run at both levels in the runs named in the testbench plan.
 
 .. list-table::
@@ -953,6 +954,20 @@ cases run at both levels in the runs named in the testbench plan.
    * - Case
      - Outcome
      - Bench case
+   * - Packets of one output behind a long one at one word per cycle. The
+       output posts its next packet only once the egress has granted the
+       previous one, so while a 128-word packet leaves, every packet behind it
+       waits in a descriptor, and at depth 4 the fifth first word finds the
+       queue full. A 128-word packet followed by ten of 12 words drops five
+     - Open. The number of packets that can wait is the descriptor depth, so
+       throughput behind a long packet depends on it, against the
+       requirements. Each waiting packet needs its length, timestamp and
+       sequence number before it is granted (about 60 bits), and 128 words of
+       5-word packets need 26 entries an output, about 3,100 flops a slice,
+       which the slice outline has no room for. Closing it needs either that
+       storage in a larger outline, or a rewrite that takes the header from
+       the memory after the grant at the cost of the spare latency cycle
+     - none yet
    * - Two cutovers of one output while a packet that the output committed
        to before the first one is still being read
      - Required behaviour (interface specification, section Outputs, slots
