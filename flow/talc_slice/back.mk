@@ -33,9 +33,16 @@ $(SLICE_BUILD)/7_2_route.odb: $(SLICE_BUILD)/7_1_global_route.odb $(SLICE_FLOW)/
 $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb $(SLICE_FLOW)/extract.tcl
 	STAGE=$* $(call slice_stage,$(SLICE_FLOW)/extract.tcl,$(SLICE_BUILD)/$*_extract.log)
 
+# The routing ECO runs a second time, in a new session, when its routing stopped on pins without an access point
+# (see eco_route.tcl).
 $(SLICE_BUILD)/7_3_eco.odb: $(SLICE_BUILD)/7_2_route.odb $(SLICE_BUILD)/7_2_route.spef $(SLICE_FLOW)/eco_route.tcl \
   $(SLICE_BACK_COMMON)
-	ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco $(call slice_stage,$(SLICE_FLOW)/eco_route.tcl,$(SLICE_BUILD)/7_3_eco.log)
+	export ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco BUILD_DIR=$(SLICE_BUILD); \
+	  rm -f $(SLICE_BUILD)/7_3_eco_no_access.txt; \
+	  openroad -no_init -exit $(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/7_3_eco.log 2>&1 || \
+	  (test -f $(SLICE_BUILD)/7_3_eco_no_access.txt && mv $(SLICE_BUILD)/7_3_eco.log $(SLICE_BUILD)/7_3_eco_first.log && \
+	   openroad -no_init -exit $(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/7_3_eco.log 2>&1) || \
+	  (tail -25 $(SLICE_BUILD)/7_3_eco.log; false)
 
 $(SLICE_BUILD)/8_1_eco.odb: $(SLICE_BUILD)/7_3_eco.odb $(SLICE_BUILD)/7_3_eco.spef $(SLICE_FLOW)/eco.tcl \
   $(SLICE_FLOW)/margins.tcl $(SLICE_BACK_COMMON)

@@ -188,10 +188,57 @@ foreach entry $marker_macros {
     }
   }
 }
+# Cells whose pins lost their access point in a first attempt of this stage, and their neighbours
+if {[file exists ${output}_no_access.txt]} {
+  set file [open ${output}_no_access.txt]
+  set stuck [split [string trim [read $file]] "\n"]
+  close $file
+  set again 0
+  foreach name $stuck {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      utl::error FLW 59 "$name from ${output}_no_access.txt is not in the database"
+    }
+    set box [$cell getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+          [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr again
+        }
+      }
+    }
+  }
+  puts "nets around cells without pin access ripped up: $again"
+}
 global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
 
 # Route
-detailed_route -output_drc ${output}_drc.rpt -verbose 1
+# detailed_route can stop with DRT-1231 on a pin that has lost its access point, on a net that the ECO did not
+# touch (u_egress.store[1][334] SE in make signoff 6). A second attempt of the stage in a
+# new session then routes that cell's nets and its neighbours' again, as the top's ECO does.
+if {[catch {detailed_route -output_drc ${output}_drc.rpt -verbose 1} message]} {
+  flush stdout
+  set log [open ${output}.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$pins eq ""} {
+    utl::error FLW 57 "detailed route stopped: $message"
+  }
+  set file [open ${output}_no_access.txt a]
+  foreach {all name} $pins {
+    puts $file [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName]
+  }
+  close $file
+  utl::error FLW 58 "pins without access point, their cells listed in ${output}_no_access.txt for a second attempt"
+}
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 if {![design_is_routed]} {
