@@ -68,7 +68,7 @@
       "+test=drops,malformed_room,drop_counts",
       "+test=backpressure",
       "+test=bist,bist_wait",
-      "+test=reset_main",
+      "+test=reset_main,reset_transfer",
       "+test=reset_register",
       "+test=registers,register_patterns,malformed_carry,cutover_timestamp,timestamp_before_egress,timestamp_memory_test"
     ],

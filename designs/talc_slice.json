@@ -57,7 +57,7 @@
       "+test=drops,malformed_room,drop_counts",
       "+test=backpressure",
       "+test=bist,bist_wait",
-      "+test=reset_main",
+      "+test=reset_main,reset_transfer",
       "+test=reset_register",
       "+test=registers,register_patterns,malformed_carry"
     ],

@@ -44,7 +44,7 @@ reason = "the read data is held with the acknowledge level, and csr_rdata loads 
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets assert asynchronously and are released through three-stage reset synchronisers, one for each clock that they clear"
+reason = "both resets assert asynchronously and are released through reset synchronisers, one for each clock that they clear, whose outputs drive only flops and output gates of that clock. rst_n has three stages on clk and two on reg_clk. On each clock one plain flop registers it (core_reset_n_q on clk, the register port's main_reset_q on reg_clk) and every other flop takes the main reset from that flop, so only the in_ready, out_valid and csr_ack gates see its asynchronous assertion. reg_rst_n has three stages and resets the register port's control flops directly, since a flop that misses the first edge of the reset is reset at the next"
 
 # Outside scan shift test_si is ignored, and its setup check is dropped in func and mbist (plan, section Timing
 # exceptions). That exception makes the pins asynchronous to the crossing search, which stops at the slice pins.

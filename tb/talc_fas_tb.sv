@@ -2789,6 +2789,83 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ run: reset_transfer
+
+  // Main reset offset_ns after a register-clock edge of an access, held for the given clk cycles. It falls
+  // before the next register-clock edge, so csr_ack as sampled here is its value when the reset starts.
+  task automatic reset_at_offset(bit write, bit [15:0] address, bit [31:0] data, int delay, real offset_ns,
+                                 int cycles, output bit acknowledged_before);
+    acknowledged_before = 1'b0;
+    fork
+      csr_access(write, address, data, reset_read_value);
+      begin
+        @(posedge reg_clk);
+        repeat (delay) @(posedge reg_clk);
+        #(offset_ns);
+        acknowledged_before = csr_acknowledged || csr_ack;
+        if (trace)
+          $display("trace %0d reset at access cycle %0d + %0.2f ns for %0d cycles, csr_ack %0d", cycle, delay,
+                   offset_ns, cycles, csr_ack);
+        main_reset(cycles);
+      end
+    join
+  endtask
+
+  // The main reset falls at four points of each register-clock cycle of a transfer and rises at many points of
+  // a register-clock cycle. Every access completes. An access that csr_ack had not acknowledged when the reset
+  // started is performed after the reset, so a write holds its data and a read returns the cleared register.
+  // One that it had acknowledged is not performed again.
+  task automatic test_reset_transfer();
+    real offsets[4] = '{0.3, 1.3, 2.3, 3.05};
+    bit acknowledged;
+    bit [15:0] address;
+    bit [31:0] data;
+    address = output_address(1, PENDING_OFFSET);
+
+    // fall in each quarter of each cycle of a write
+    for (int k = 0; k < 12; k++)
+      for (int i = 0; i < 4; i++) begin
+        data = 32'h6000 + 4 * k + i;
+        reset_at_offset(1'b1, address, data, k, offsets[i], 16, acknowledged);
+        expect_register(address, acknowledged ? 32'h0 : data,
+                        $sformatf("PENDING_OFFSET after a reset at access cycle %0d + %0.2f ns", k, offsets[i]));
+        model.reset(cycle);
+      end
+
+    // the same for a read of a register that the reset clears
+    for (int k = 0; k < 12; k++)
+      for (int i = 0; i < 4; i += 2) begin
+        data = 32'hA500_0000 + 4 * k + i;
+        csr_write_register(address, data);
+        reset_at_offset(1'b0, address, 32'h0, k, offsets[i], 16, acknowledged);
+        if (reset_read_value != (acknowledged ? data : 32'h0))
+          fail($sformatf("read across a reset at access cycle %0d + %0.2f ns returned %08x, csr_ack %0d", k,
+                         offsets[i], reset_read_value, acknowledged));
+        model.reset(cycle);
+      end
+
+    // a request outstanding through the reset, with the reset's end moved over a register-clock cycle. A spine
+    // register is acknowledged soonest after the reset, a slice register some cycles later.
+    for (int cycles = 16; cycles < 25; cycles++)
+      for (int i = 0; i < 4; i++) begin
+        data = 32'h7000 + 4 * cycles + i;
+        reset_at_offset(1'b1, address, data, 1, offsets[i], cycles, acknowledged);
+        if (acknowledged)
+          fail("a write was acknowledged before the reset");
+        expect_register(address, data, $sformatf("PENDING_OFFSET after a reset of %0d cycles", cycles));
+        model.reset(cycle);
+        reset_at_offset(1'b0, ID, 32'h0, 1, offsets[i], cycles, acknowledged);
+        if (acknowledged)
+          fail("a read was acknowledged before the reset");
+        if (reset_read_value != 32'h5441_4C43)
+          fail($sformatf("ID read across a reset of %0d cycles returned %08x", cycles, reset_read_value));
+        model.reset(cycle);
+      end
+
+    csr_write_register(address, 32'h0);
+    check_reset_values();
+  endtask
+
   // ------------------------------------------------------------------ run: registers
 
   // Decoding, read-only registers and the cases where requests meet
@@ -3497,6 +3574,7 @@ module talc_fas_tb;
         "bist": test_bist();
         "reset_main": test_reset_main();
         "reset_register": test_reset_register();
+        "reset_transfer": test_reset_transfer();
         "registers": test_registers();
         "swap_twice": test_swap_twice();
         "register_patterns": register_patterns();

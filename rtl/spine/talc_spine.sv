@@ -177,7 +177,12 @@ module talc_spine (
     .sync_rst_n  (register_reset_sync_n)
   );
 
-  talc_reset_sync u_main_reset_register_sync (
+  // Two stages only, because the register port adds a third as a plain flop that all its logic takes the main
+  // reset from, so it leaves the reset at the third reg_clk edge after rst_n rises. One edge later, the first
+  // acknowledge after the reset could already be seen there, and it would be marked stale and hang the access.
+  talc_reset_sync #(
+    .STAGES (2)
+  ) u_main_reset_register_sync (
     .clk         (reg_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),

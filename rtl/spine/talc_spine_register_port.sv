@@ -31,9 +31,12 @@ module talc_spine_register_port (
   logic [15:2] addr_q;
   logic [31:0] wdata_q;
   logic        acknowledge_sync;
+  logic        main_reset_q;
   logic        stale_q;
   logic        ack_q;
   logic        ack_rise;
+  logic        ack_rose_q;
+  logic        withdraw;
   logic [31:0] rdata_q;
 
   talc_sync u_acknowledge_sync (
@@ -42,9 +45,19 @@ module talc_spine_register_port (
     .sync_out (acknowledge_sync)
   );
 
+  // Main reset, third stage
+  // The two-stage synchroniser's output falls asynchronously, so no flop but this one samples it. csr_ack alone
+  // takes the raw level, to be held low from the first edge of the reset.
+  always_ff @(posedge reg_clk) begin
+    main_reset_q <= main_reset_n;
+  end
+
   // An acknowledge that was in flight when the main reset began belongs to an access that the clk side has lost.
   // It is marked stale while the main reset lasts and ignored until it has dropped, so the access is done again.
-  assign ack_rise = request_q & acknowledge_sync & ~stale_q & main_reset_n & ~ack_q;
+  // One taken at the edge that first registers the reset came after the reset had begun, so it is withdrawn at
+  // the next edge and the request goes up again. csr_ack was held low in between.
+  assign ack_rise = request_q & acknowledge_sync & ~stale_q & main_reset_q & ~ack_q;
+  assign withdraw = ack_rose_q & ~main_reset_q;
 
   // Request and acknowledge
   always_ff @(posedge reg_clk) begin
@@ -52,23 +65,25 @@ module talc_spine_register_port (
       csr_req_q <= 1'b0;
       request_q <= 1'b0;
       ack_q <= 1'b0;
+      ack_rose_q <= 1'b0;
       stale_q <= 1'b1;
     end else begin
       csr_req_q <= csr_req;
+      ack_rose_q <= ack_rise;
 
       if (ack_rise) begin
         request_q <= 1'b0;
-      end else if (csr_req_q && !ack_q && !acknowledge_sync) begin
+      end else if (withdraw || (csr_req_q && !ack_q && !acknowledge_sync)) begin
         request_q <= 1'b1;
       end
 
       if (ack_rise) begin
         ack_q <= 1'b1;
-      end else if (!csr_req_q) begin
+      end else if (withdraw || !csr_req_q) begin
         ack_q <= 1'b0;
       end
 
-      if (!main_reset_n) begin
+      if (!main_reset_q) begin
         stale_q <= acknowledge_sync;
       end else if (!acknowledge_sync) begin
         stale_q <= 1'b0;
