@@ -389,7 +389,8 @@ Spine registers
    * - ``0x0014``
      - ``BIST_STATUS``
      - RO
-     - [0] done, [1] pass. Both are cleared when a test starts
+     - [0] done, [1] pass. Both are cleared when a test starts, and at its
+       end both are set at the same edge (pass only if no memory failed)
    * - ``0x0018``
      - ``BIST_FAIL_MAP``
      - RO

@@ -2446,6 +2446,59 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // BIST_STATUS read back to back through memory tests without traffic. Every read must return 0
+  // until done and 3 from then on. The first test gives BIST_CYCLES, and each later one aims a read
+  // at the last few cycles before done, until a read has landed there.
+  task automatic test_bist_status();
+    longint duration;
+    bit placed;
+    duration = 0;
+    placed = 1'b0;
+    for (int test = 0; test < 8 && !placed; test++) begin
+      longint start;
+      bit [31:0] value;
+      bit [31:0] cycles;
+      int reads;
+      bist_window = 1'b1;
+      resume_seen = 1'b0;
+      bist_ready_fell = 1'b0;
+      csr_write_register(BIST_CONTROL, 32'h1);
+      start = last_request_cycle;
+      model.bist_hold(last_ack_cycle);
+
+      // A read counts from the second reg_clk edge after the call
+      if (test > 0)
+        while (cycle + 9 < start + duration - 3)
+          @(posedge reg_clk);
+      value = 0;
+      reads = 0;
+      while (!value[0] && reads < 400) begin
+        longint offset;
+        csr_read_register(BIST_STATUS, value);
+        reads++;
+        offset = last_request_cycle - start;
+        if (trace)
+          $display("trace %0d BIST_STATUS %08x read %0d cycles after the start write", cycle, value, offset);
+        if (test > 0 && offset >= duration - 3 && offset < duration)
+          placed = 1'b1;
+        if (value != 32'h0 && value != 32'h3)
+          fail($sformatf("BIST_STATUS reads %08x %0d cycles after the start write, BIST_CYCLES %0d", value, offset,
+                         duration));
+      end
+      if (value != 32'h3)
+        fail($sformatf("BIST_STATUS reads %08x after %0d reads, expected 00000003", value, reads));
+      if (!resume_seen)
+        fail("BIST_STATUS shows done before in_ready rose again");
+      csr_read_register(BIST_CYCLES, cycles);
+      if (test > 0 && cycles != duration)
+        fail($sformatf("BIST_CYCLES reads %0d, the previous test without traffic took %0d", cycles, duration));
+      duration = cycles;
+      bist_window = 1'b0;
+    end
+    if (!placed)
+      fail("no read of BIST_STATUS was placed in the three cycles before done");
+  endtask
+
   // ------------------------------------------------------------------ run: reset_main
 
   bit [31:0] reset_read_value;
@@ -3505,6 +3558,7 @@ module talc_fas_tb;
         "restart_room": restart_room();
         "pending_room": test_pending_room();
         "bist_wait": test_bist_wait();
+        "bist_status": test_bist_status();
         "malformed_room": test_malformed_room();
         "drop_counts": test_drop_counts();
         "committed_room": test_committed_room();

@@ -148,7 +148,6 @@ module talc_spine_bist (
           wait_q <= wait_q - 4'd1;
           if (wait_q == 4'd0) begin
             fail_map_q <= fail;
-            pass_q <= fail == '0;
             active_q <= 1'b0;
             wait_q <= RESUME_WAIT;
             state_q <= RESUME;
@@ -159,6 +158,7 @@ module talc_spine_bist (
           wait_q <= wait_q - 4'd1;
           if (wait_q == 4'd0) begin
             done_q <= 1'b1;
+            pass_q <= fail_map_q == '0;
             cycles_q <= elapsed_q + 32'd1;
             state_q <= IDLE;
           end
