@@ -67,7 +67,7 @@
       "+test=race",
       "+test=drops,malformed_room,drop_counts",
       "+test=backpressure",
-      "+test=bist,bist_wait,bist_status",
+      "+test=bist,bist_wait,bist_status,bist_committed",
       "+test=reset_main",
       "+test=reset_register",
       "+test=registers,register_patterns,malformed_carry,cutover_timestamp,timestamp_before_egress,timestamp_memory_test"

@@ -614,13 +614,17 @@ Memory test
 
 A write of ``BIST_CONTROL`` with bit 0 set starts a test of all 32 memories.
 The datapath is held first: ``in_ready`` falls at the next packet boundary,
-and the egress finishes the packets already granted and grants no more. The
-test then runs March C- with a solid and a checkerboard background on all
-memories in parallel. At the end each slice clears its stored packets and each
-output's current source, keeps the rest of its configuration (pending sources,
-offsets, wait limits) and clears ``arm`` and ``force``. ``BIST_STATUS`` shows
-done, with pass set if no memory failed, ``BIST_FAIL_MAP`` shows which failed,
-and ``in_ready`` rises again. Done is set only once the datapath is released.
+and shortly after that the outputs commit to no more packets. Each slice then
+clears its stored packets and each output's current source, keeps the rest of
+its configuration (pending sources, offsets, wait limits) and clears ``arm``
+and ``force``. The packets that the outputs have committed to are not stored
+packets, so they are kept, and the egress sends every one of them before the
+memories are tested. The test then runs March C- with a solid and a
+checkerboard background on all memories in parallel. At the end each slice
+clears the same state again, so that an ``arm`` or ``force`` written during the
+test is cleared as well. ``BIST_STATUS`` shows done, with pass set if no memory
+failed, ``BIST_FAIL_MAP`` shows which failed, and ``in_ready`` rises again.
+Done is set only once the datapath is released.
 The frame start table is not cleared by a test. Each output is then silent until its next
 cutover, which takes the pending slot's first stored frame start as for an
 output with no current source.

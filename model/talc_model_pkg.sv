@@ -1002,6 +1002,49 @@ package talc_model_pkg;
       return $sformatf("output %0d shows a cutover that no stored frame start allows", port);
     endfunction
 
+    // A matched cutover that the registers show while the egress is closed. The output has
+    // committed to the head packet, which closes the frame, and searched with the frame start
+    // behind it. The head packet is carried and leaves with the offsets of that time.
+    function string register_matched_cutover(int port, longint cycle);
+      talc_output out;
+      talc_entry y;
+      bit [15:0] sent_sequence;
+      out = outputs[port];
+      y = out.head();
+      if (y == null || y.status != STORED || !y.complete || !y.packet.marker || out.carried != null
+          || out.egress_remaining > 0)
+        return $sformatf("output %0d shows a matched cutover without a stored frame end to commit to", port);
+
+      sent_sequence = y.packet.sequence_number + out.sequence_offset;
+      out.carried = y.packet;
+      out.carried_sequence_offset = out.sequence_offset;
+      out.carried_current_offset = out.current_offset;
+      out.carried_last_sequence = sent_sequence;
+      out.last_sequence = sent_sequence;
+      while (out.current_list[0] != y)
+        void'(out.current_list.pop_front());
+      void'(out.current_list.pop_front());
+
+      // the frame end counts as sent, so the search ran on the frame start behind it
+      out.marker_seen = 1;
+      out.marker_sure = 1;
+      out.marker_early = y.commit_early;
+      out.marker_late = cycle;
+      out.marker_open = 0;
+      out.search_pending_offset = out.pending_offset;
+      foreach (out.pending_list[i]) begin
+        talc_entry c;
+        c = out.pending_list[i];
+        if (!c.packet.frame_start || c.status == DROPPED || !c.complete)
+          continue;
+        if (check_cutover(out, c.packet, cycle) == "") begin
+          take_cutover(out, c.packet, cycle, 1'b0);
+          return "";
+        end
+      end
+      return $sformatf("output %0d shows a matched cutover that no stored frame start allows", port);
+    endfunction
+
     // The design starts a packet on an output. Returns the packet, or null with last_error set.
     function talc_packet egress_start(int port, bit [127:0] first_word, longint cycle);
       talc_packet p;

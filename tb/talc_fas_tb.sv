@@ -2446,6 +2446,119 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // Behind a closed egress, one output of each slice commits to its frame end, and a matched
+  // cutover then completes while that packet is unread. A memory test starts, and out_ready rises
+  // 200 to 1,000 cycles later. Each frame end must leave before the test clears the slots. The
+  // second pass uses the other output of each slice.
+  task automatic test_bist_committed();
+    int outputs[2][4] = '{'{0, 3, 4, 7}, '{1, 2, 5, 6}};
+    for (int pass = 0; pass < 2; pass++) begin
+      int list[$];
+      talc_source now[$];
+      talc_source next[$];
+      talc_packet frame_end[$];
+      talc_packet start[$];
+      talc_packet matched[$];
+      longint left[4];
+      longint allowance;
+      bit finished;
+      foreach (outputs[pass][i]) begin
+        list.push_back(outputs[pass][i]);
+        now.push_back(new_source(96 + 8 * pass + i, 2, 4, 4, 16'($urandom), $urandom));
+      end
+      play(list, now);
+
+      // the next packet of each playing flow closes its frame, and T follows it
+      foreach (list[i]) begin
+        bit [31:0] pending_offset;
+        bit [31:0] target;
+        now[i].words_min = 20;
+        now[i].words_max = 128;
+        frame_end.push_back(now[i].next(model));
+        now[i].words_min = 2;
+        now[i].words_max = 8;
+        start.push_back(now[i].next(model));
+        pending_offset = $urandom;
+        target = start[i].timestamp + model.outputs[list[i]].current_offset - pending_offset;
+        next.push_back(new_source(100 + 8 * pass + i, 2, 2, 8, 16'($urandom), target - 32'd1500));
+        set_pending(list[i], next[i].flow, 1'b1, pending_offset);
+        send(next[i].next(model));
+        matched.push_back(next[i].next(model));
+        send(matched[i]);
+      end
+      wait_ingress_idle();
+      wait_cycles(50);
+      foreach (list[i])
+        csr_write_register(output_address(list[i], CUTOVER), 32'h1);
+
+      ready_mode = READY_LOW;
+      wait_cycles(20);
+      foreach (list[i])
+        send(frame_end[i]);
+      foreach (list[i])
+        send(start[i]);
+      wait_ingress_idle();
+
+      // the cutover counts the frame end as sent
+      foreach (list[i]) begin
+        bit [31:0] count;
+        bit [15:0] sequence_offset;
+        string error;
+        longint waited;
+        int o;
+        o = list[i];
+        waited = cycle;
+        count = 0;
+        while (count != model.outputs[o].cutovers + 1 && cycle - waited < 3000)
+          csr_read_register(output_address(o, CUTOVERS), count);
+        if (count != model.outputs[o].cutovers + 1) begin
+          fail($sformatf("output %0d made no matched cutover behind the closed egress", o));
+          continue;
+        end
+        sequence_offset = frame_end[i].sequence_number + model.outputs[o].sequence_offset + 16'd1
+                          - matched[i].sequence_number;
+        expect_register(output_address(o, SEQUENCE_OFFSET), {16'd0, sequence_offset},
+                        $sformatf("SEQUENCE_OFFSET of output %0d", o));
+        error = model.register_matched_cutover(o, cycle);
+        if (error != "")
+          fail(error);
+      end
+
+      left = '{-1, -1, -1, -1};
+      allowance = 0;
+      finished = 1'b0;
+      fork
+        begin
+          run_memory_test(32'h3, 32'h0, 1'b0, allowance);
+          finished = 1'b1;
+        end
+        begin
+          wait_cycles($urandom_range(1000, 200));
+          ready_mode = READY_HIGH;
+          allowance = cycle - bist_start_request;
+        end
+        while (!finished) begin
+          @(posedge clk);
+          foreach (list[i])
+            if (left[i] < 0 && egress_packet == frame_end[i])
+              left[i] = cycle;
+        end
+      join
+      foreach (list[i]) begin
+        if (left[i] < 0)
+          fail($sformatf("output %0d: frame end %0d, committed before the memory test, never left", list[i],
+                         frame_end[i].id));
+        else if (left[i] > bist_done_ack)
+          fail($sformatf("output %0d: frame end %0d left at cycle %0d, after BIST_STATUS showed done at %0d",
+                         list[i], frame_end[i].id, left[i], bist_done_ack));
+      end
+      drain();
+      foreach (list[i])
+        check_output_registers(list[i]);
+    end
+    check_spine_counters();
+  endtask
+
   // BIST_STATUS read back to back through memory tests without traffic. Every read must return 0
   // until done and 3 from then on. The first test gives BIST_CYCLES, and each later one aims a read
   // at the last few cycles before done, until a read has landed there.
@@ -3558,6 +3671,7 @@ module talc_fas_tb;
         "restart_room": restart_room();
         "pending_room": test_pending_room();
         "bist_wait": test_bist_wait();
+        "bist_committed": test_bist_committed();
         "bist_status": test_bist_status();
         "malformed_room": test_malformed_room();
         "drop_counts": test_drop_counts();

@@ -82,7 +82,7 @@ module talc_slice_egress
     end else begin
       summing <= post_any;
       carrying <= summing;
-      if (bist_active || accept) begin
+      if (accept) begin
         request <= 1'b0;
       end else if (post_any) begin
         request <= 1'b1;

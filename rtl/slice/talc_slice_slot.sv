@@ -385,7 +385,8 @@ module talc_slice_slot
   end
 
   // Protection of posted words until they are read. A post is added one edge
-  // later, and its start covers the packet in the meantime.
+  // later, and its start covers the packet in the meantime. The memory test's
+  // flush keeps it, because the posted packets are still sent after the flush.
   logic [9:0]  unread_after_read;
   logic [9:0]  unread_addend;
   logic        unread_carry;
@@ -395,7 +396,7 @@ module talc_slice_slot
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       posted <= 1'b0;
     end else begin
       posted <= post;
@@ -431,7 +432,7 @@ module talc_slice_slot
   assign unread_sum = {unread_words, 1'b1} + {unread_addend, unread_carry};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       unread_words <= '0;
       protect_pointer <= '0;
     end else begin

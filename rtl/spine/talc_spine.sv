@@ -106,6 +106,7 @@ module talc_spine (
   logic [3:0]      request;
   logic [3:0][6:0] request_words;
   logic            egress_idle;
+  logic            egress_waiting;
   logic            egress_packet_event;
   logic [1:0]      merge_valid;
   logic [1:0]      merge_last;
@@ -135,6 +136,7 @@ module talc_spine (
   // BIST
   logic            bist_start;
   logic            bist_running;
+  logic            bist_grant_stop;
   logic            bist_done;
   logic            bist_pass;
   logic [31:0]     bist_fail_map;
@@ -334,14 +336,15 @@ module talc_spine (
     .clk           (clk),
     .reset_n       (core_reset_n_q),
     .running       (running_q),
-    .stop          (bist_running),
+    .stop          (bist_grant_stop),
     .out_ready     (out_ready),
     .request       (request),
     .request_words (request_words),
     .grant         (grant),
     .hold          (hold),
     .packet_done   (egress_packet_event),
-    .idle          (egress_idle)
+    .idle          (egress_idle),
+    .waiting       (egress_waiting)
   );
 
   // Egress port
@@ -438,6 +441,8 @@ module talc_spine (
     .start           (bist_start),
     .ingress_stopped (ingress_stopped),
     .egress_idle     (egress_idle),
+    .egress_waiting  (egress_waiting),
+    .grant_stop      (bist_grant_stop),
     .march_active    (march_active),
     .march_valid     (march_valid),
     .march_write     (march_write),

@@ -1,8 +1,10 @@
 // Memory BIST controller.
-// A start holds the datapath, waits until the ingress has stopped at a packet boundary and every granted packet has
-// left the egress port, then raises bist_active, pulses bist_clear and runs March C- over addresses 0 to 255 with
-// the solid and then the checkerboard background, one operation per cycle on all 32 memories. After the last
-// compare has reached the row registers the fail flags are taken, bist_active falls and the datapath resumes.
+// A start holds the ingress at a packet boundary. Once it has stopped the grants stop, and after the granted packets
+// have left the egress port a short bist_active pulse stops the slices from posting. The clear at its fall leaves
+// the packets that they had posted as the only ones to grant and send. Then bist_active rises for a bist_clear pulse
+// and March C- over addresses 0 to 255 with the solid and then the checkerboard background, one operation per cycle
+// on all 32 memories, and once the last compare has reached the row registers the fail flags are taken, bist_active
+// falls and the datapath resumes.
 module talc_spine_bist (
   input  logic            clk,
   input  logic            reset_n,
@@ -10,6 +12,8 @@ module talc_spine_bist (
   input  logic            start,
   input  logic            ingress_stopped,
   input  logic            egress_idle,
+  input  logic            egress_waiting,
+  output logic            grant_stop,
 
   output logic            march_active,
   output logic            march_valid,
@@ -28,21 +32,28 @@ module talc_spine_bist (
 );
 
   // in_ready falls at the edge E of the last ingress transfer at the earliest, and that word is in its memory by
-  // E+7. The slices then sample bist_active at E + SETTLE_WAIT + 4 at the earliest, after the last write.
+  // E+7. The slices then sample bist_active at E + SETTLE_WAIT + 5 at the earliest, after the last write.
   localparam logic [3:0] SETTLE_WAIT = 4'd4;
+
+  // bist_active rises here at edge A and the slices sample it at A+2, so a request posted by then shows in
+  // egress_waiting from A+4. It falls at A + FREEZE_WAIT + 1, one edge later.
+  localparam logic [3:0] FREEZE_WAIT = 4'd4;
 
   // The last operation leaves here at edge c, the slices sample it at c+2, their fail flags show it by c+8 and the
   // row registers by c+9, so the flags are taken at c+10.
   localparam logic [3:0] COMPARE_WAIT = 4'd9;
 
-  // bist_active falls at the slices two edges after it falls here, and their request pins are fresh again two
-  // edges later. Grants resume only after that, because a request posted before the test names a cleared packet.
+  // bist_active falls at the slices two edges after it falls here, and they clear their flow state at the edge
+  // after that. The datapath is released and done is set only then.
   localparam logic [3:0] RESUME_WAIT = 4'd3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DRAIN,
     SETTLE,
+    EMPTY,
+    FREEZE,
+    SEND,
     CLEAR,
     MARCH,
     COMPARE,
@@ -59,6 +70,7 @@ module talc_spine_bist (
   logic [7:0]  address_q;
 
   logic        active_q;
+  logic        grant_stop_q;
   logic        clear_q;
   logic        valid_q;
   logic        write_q;
@@ -92,6 +104,7 @@ module talc_spine_bist (
       state_q <= IDLE;
       wait_q <= '0;
       active_q <= 1'b0;
+      grant_stop_q <= 1'b0;
       clear_q <= 1'b0;
       valid_q <= 1'b0;
       done_q <= 1'b0;
@@ -116,8 +129,9 @@ module talc_spine_bist (
           end
         end
 
+        // Grants go on until the ingress has stopped, so that the egress stays busy while it waits
         DRAIN: begin
-          if (ingress_stopped && egress_idle) begin
+          if (ingress_stopped) begin
             wait_q <= SETTLE_WAIT;
             state_q <= SETTLE;
           end
@@ -126,7 +140,34 @@ module talc_spine_bist (
         SETTLE: begin
           wait_q <= wait_q - 4'd1;
           if (wait_q == 4'd0) begin
+            grant_stop_q <= 1'b1;
+            state_q <= EMPTY;
+          end
+        end
+
+        EMPTY: begin
+          if (egress_idle) begin
             active_q <= 1'b1;
+            wait_q <= FREEZE_WAIT;
+            state_q <= FREEZE;
+          end
+        end
+
+        // The slices keep their posted requests through bist_active, but they can read the packets only once it is
+        // low again, so the grants wait for the fall.
+        FREEZE: begin
+          wait_q <= wait_q - 4'd1;
+          if (wait_q == 4'd0) begin
+            active_q <= 1'b0;
+            grant_stop_q <= 1'b0;
+            state_q <= SEND;
+          end
+        end
+
+        SEND: begin
+          if (egress_idle && !egress_waiting) begin
+            active_q <= 1'b1;
+            grant_stop_q <= 1'b1;
             state_q <= CLEAR;
           end
         end
@@ -159,6 +200,7 @@ module talc_spine_bist (
           if (wait_q == 4'd0) begin
             done_q <= 1'b1;
             pass_q <= fail_map_q == '0;
+            grant_stop_q <= 1'b0;
             cycles_q <= elapsed_q + 32'd1;
             state_q <= IDLE;
           end
@@ -204,6 +246,7 @@ module talc_spine_bist (
   end
 
   assign running = state_q != IDLE;
+  assign grant_stop = grant_stop_q;
   assign march_active = active_q;
   assign march_valid = valid_q;
   assign march_write = write_q;

@@ -15,7 +15,8 @@ module talc_spine_scheduler (
   output logic            hold,
 
   input  logic            packet_done,
-  output logic            idle
+  output logic            idle,
+  output logic            waiting
 );
 
   // A slice sees its grant two edges after it is set here, changes its request pins one edge later, and the row
@@ -31,6 +32,7 @@ module talc_spine_scheduler (
   logic            spacing_clear_next;
   logic [1:0]      last_slice_q;
   logic [7:0]      outstanding_q;
+  logic            waiting_q;
 
   logic            tick;
   logic            granting;
@@ -110,8 +112,18 @@ module talc_spine_scheduler (
     end
   end
 
+  // Requests seen and not yet granted
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= |eligible;
+    end
+  end
+
   assign grant = grant_q;
   assign hold = hold_q;
   assign idle = outstanding_q == 8'd0 && !granting;
+  assign waiting = waiting_q;
 
 endmodule
