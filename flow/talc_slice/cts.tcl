@@ -249,6 +249,9 @@ report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 
 # setup repair at SS
+# The memory paths are repaired to the specification's 50 ps from here on, not only in the last ECO. With
+# the margin there alone, make signoff 6 left the memory test's mux select 35 ps short of it on memory 7.
+source flow/talc_slice/margins.tcl
 report_corners
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 

@@ -28,6 +28,7 @@ global_route -congestion_report_file $env(BUILD_DIR)/7_1_congestion.rpt -congest
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+source flow/talc_slice/margins.tcl
 report_corners
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
