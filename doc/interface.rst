@@ -400,7 +400,7 @@ Spine registers
      - ``BIST_CONTROL``
      - RW
      - write [0] = 1 starts a memory test, ignored while one runs. Read [0]
-       running
+       is 1 from the start write until done is set
    * - ``0x0014``
      - ``BIST_STATUS``
      - RO
@@ -647,12 +647,15 @@ clears the same state again, so that an ``arm`` or ``force`` written during the
 test is cleared as well. ``BIST_STATUS`` shows done, with pass set if no memory
 failed, ``BIST_FAIL_MAP`` shows which failed, and ``in_ready`` rises again.
 Done is set only once the datapath is released.
-The frame start table is not cleared by a test. Each output is then silent until its next
+A test abandons a running search when the outputs stop committing, and the
+search counts a miss only if it has ended as in Matched cutover, step 5,
+before then. The frame start table is not cleared by a test. Each output is then silent until its next
 cutover, which takes the pending slot's first stored frame start as for an
 output with no current source.
 
 A test completes within 20,000 cycles from the start write, including the wait
-for the datapath to empty, when ``out_ready`` is high.
+for the datapath to empty, when ``out_ready`` is high and an ingress packet
+that is open at the start write ends without pause.
 
 Latency
 -------

@@ -203,7 +203,10 @@ BIST bus
 
 ``bist_active`` is high for the whole test, from before ``bist_clear`` until
 after the last compare has been recorded. While it is high the collars drive
-the memories from the bus and functional accesses are blocked.
+the memories from the bus and functional accesses are blocked. Before the
+test it is also raised for five cycles once the egress has stopped granting,
+so that the slices stop posting and clear their stored packets. The packets
+already posted are then granted and sent before it rises for the test.
 ``bist_clear`` is a one-cycle pulse that clears the sticky fail flags.
 Each cycle with ``bist_valid`` high is one operation on all eight memories at
 ``bist_addr``: a write when ``bist_write`` is high, otherwise a read, which is
@@ -1012,7 +1015,7 @@ cases run at both levels in the runs named in the testbench plan.
        memory test waits for the datapath to empty
      - Required behaviour (interface specification, sections Ingress and
        Memory test). ``in_ready`` falls only at a packet boundary, and the
-       egress finishes the packets already granted before the test runs.
+       egress sends the packets that the outputs have posted before the test runs.
        With a 6,083-cycle stall the test took 11,220 cycles in all.
      - ``bist_wait`` (``bist`` run), passes
 

@@ -11,11 +11,14 @@ Memory BIST
 -----------
 
 The controller (``talc_spine_bist``) is started by a write of
-``BIST_CONTROL`` bit 0. It first holds the datapath, so the ingress stops at
-a packet boundary and the egress finishes the packets it has granted. After a
-settle wait it raises ``bist_active``, pulses ``bist_clear`` and runs March
-C- over addresses 0 to 255, once with a solid and once with a checkerboard
-background:
+``BIST_CONTROL`` bit 0. It first holds the datapath. The ingress stops at a
+packet boundary, and the egress finishes the packets that it has granted. A
+short pulse of ``bist_active`` then stops the outputs from posting new
+packets and clears the slices' stored packets, and the egress sends the
+packets that the outputs had already posted, since a posted packet counts as
+sent. Once the egress is idle the controller raises ``bist_active`` for the
+test, pulses ``bist_clear`` and runs March C- over addresses 0 to 255, once
+with a solid and once with a checkerboard background:
 
 .. code-block:: text
 
