@@ -647,9 +647,9 @@ clears the same state again, so that an ``arm`` or ``force`` written during the
 test is cleared as well. ``BIST_STATUS`` shows done, with pass set if no memory
 failed, ``BIST_FAIL_MAP`` shows which failed, and ``in_ready`` rises again.
 Done is set only once the datapath is released.
-A test abandons a running search when the outputs stop committing, and the
+A test abandons a running search before the memories are tested, and the
 search counts a miss only if it has ended as in Matched cutover, step 5,
-before then. The frame start table is not cleared by a test. Each output is then silent until its next
+before that. The frame start table is not cleared by a test. Each output is then silent until its next
 cutover, which takes the pending slot's first stored frame start as for an
 output with no current source.
 
