@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=cutover,marker_full_queue",
       "+test=gap",
-      "+test=nomatch",
+      "+test=nomatch,stored_match_room",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
       "+test=race",
       "+test=drops,malformed_room,drop_counts",

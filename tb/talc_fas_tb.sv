@@ -3457,6 +3457,139 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ runs: cutover under back-to-back traffic
+
+  // Ids of the packets that leave on one port, in order, while watching is set. A word is
+  // transferred at the edge after a falling edge that shows out_valid and out_ready high.
+  int watched[$];
+  bit watching = 1'b0;
+
+  task automatic watch_port(int port);
+    bit first;
+    first = 1'b1;
+    watched.delete();
+    while (watching) begin
+      @(negedge clk);
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        if (first && out_port == 3'(port))
+          watched.push_back(talc_packet::id_of_first_word(out_data));
+        first = out_last;
+      end
+    end
+  endtask
+
+  // Sends packets with the given idle cycles before each, and records what leaves on the port until
+  // the egress has drained
+  task automatic send_watched(int port, talc_packet packets[$], int idle[$]);
+    watching = 1'b1;
+    fork
+      watch_port(port);
+      begin
+        foreach (packets[k])
+          send(packets[k], idle[k]);
+        wait_ingress_idle();
+        drain();
+        watching = 1'b0;
+      end
+    join
+  endtask
+
+  function automatic string id_list(int ids[$]);
+    string text;
+    text = "";
+    foreach (ids[k])
+      text = {text, k == 0 ? "" : " ", $sformatf("%0d", ids[k])};
+    return text;
+  endfunction
+
+  function automatic void expect_watched(int port, int expected[$], string what);
+    bit same;
+    same = watched.size() == expected.size();
+    foreach (expected[k])
+      if (same && watched[k] != expected[k])
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("output %0d sent packets [%s] %s, expected [%s]", port, id_list(watched), what,
+                     id_list(expected)));
+  endfunction
+
+  // Next packet of a source with its length and marker given, keeping its sequence and frame timing
+  function automatic talc_packet packet_of(talc_source source, int words, int last_bytes, bit marker);
+    talc_packet p;
+    p = model.make_packet(source.flow, words, last_bytes, marker, source.sequence_number, source.timestamp);
+    source.sequence_number++;
+    if (marker)
+      source.timestamp += source.timestamp_step;
+    return p;
+  endfunction
+
+  // A matched cutover must find a frame start that the pending slot stored before the search
+  // started, although the current slot reaches its reserve of descriptors two cycles into the
+  // search. First with the playing flow as pending source, so that the pending slot stores T itself,
+  // then with a second flow whose frame start matches T.
+  task automatic stored_match_room();
+    talc_source now;
+    talc_source next;
+    talc_packet start;
+    talc_packet packets[$];
+    int idle[$] = '{0, 0, 0};
+    int expected[$];
+    int played[$] = '{5};
+    talc_source playing[$];
+    bit [31:0] offset;
+    bit [31:0] value;
+
+    now = new_source(246, 2, 4, 4, 16'($urandom), $urandom);
+    set_pending(2, now.flow, 1'b1, 32'h777);
+    send(packet_of(now, 4, 16, 1'b1));
+    send(packet_of(now, 4, 16, 1'b0));
+    wait_ingress_idle();
+    wait_until_current(2, now.flow);
+    drain();
+    csr_write_register(output_address(2, PENDING_SOURCE), 32'h1F6);
+    csr_write_register(output_address(2, PENDING_OFFSET), 32'h777);
+    csr_write_register(output_address(2, WAIT_LIMIT), 32'hFFFF);
+    csr_write_register(output_address(2, CUTOVER), 32'h1);
+    send(packet_of(now, 2, 16, 1'b1));
+    wait_ingress_idle();
+    drain();
+    packets = '{packet_of(now, 1, 12, 1'b0), packet_of(now, 1, 12, 1'b0), packet_of(now, 1, 12, 1'b1)};
+    send_watched(2, packets, idle);
+    expected = '{packets[0].id, packets[1].id, packets[2].id};
+    expect_watched(2, expected, "after a cutover to its own flow");
+    expect_register(output_address(2, MISSES), 32'd0, "MISSES of output 2");
+    expect_register(output_address(2, CUTOVERS), 32'd2, "CUTOVERS of output 2");
+    expect_register(output_address(2, CUTOVER), 32'd0, "CUTOVER of output 2");
+    check_cutover_timestamp(2, packets[0].timestamp + 32'h777, "after a cutover to its own flow");
+    check_output_registers(2);
+
+    now = new_source(247, 2, 4, 4, 16'($urandom), $urandom);
+    next = new_source(248, 2, 4, 4, 16'($urandom), $urandom);
+    playing = '{now};
+    play(played, playing);
+    packets = '{packet_of(next, 1, 12, 1'b1), packet_of(next, 3, 16, 1'b0)};
+    start = packets[1];
+    offset = now.timestamp + now.timestamp_step - start.timestamp;
+    set_pending(5, next.flow, 1'b1, offset);
+    send(packets[0]);
+    send(start);
+    wait_ingress_idle();
+    csr_write_register(output_address(5, CUTOVER), 32'h1);
+    send(packet_of(now, 2, 16, 1'b1));
+    wait_ingress_idle();
+    drain();
+    packets = '{packet_of(now, 1, 12, 1'b0), packet_of(now, 1, 12, 1'b0), packet_of(now, 1, 12, 1'b1)};
+    send_watched(5, packets, idle);
+    expected = '{start.id};
+    expect_watched(5, expected, "after a cutover to a stored frame start");
+    expect_register(output_address(5, MISSES), 32'd0, "MISSES of output 5");
+    csr_read_register(output_address(5, CURRENT_SOURCE), value);
+    if (value != (32'h100 | next.flow))
+      fail($sformatf("CURRENT_SOURCE of output 5 reads %08x, expected %08x", value, 32'h100 | next.flow));
+    check_output_registers(5);
+    check_spine_counters();
+  endtask
+
   // A run may name several cases, separated by commas, with a main reset between them
   function automatic void split_names(string text, ref string names[$]);
     int first;
@@ -3511,6 +3644,7 @@ module talc_fas_tb;
         "cutover_timestamp": test_cutover_timestamp();
         "timestamp_before_egress": test_timestamp_before_egress();
         "timestamp_memory_test": test_timestamp_memory_test();
+        "stored_match_room": stored_match_room();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end

@@ -180,7 +180,13 @@ module talc_slice_output
   assign waiting = arm && !forced && current_source[8] && frame_end && !searching;
   assign search_start = waiting && (slot_count[current] != '0) && slot_head_frame_start[current] && !bist_active;
   assign search_skip = waiting && (slot_count[current] != '0) && !slot_head_frame_start[current];
-  assign search_miss = searching && !swap && !search_abandon && ((wait_count >= wait_limit) || slot_room_low[current]);
+
+  // A frame start stored before the search is found in its fifth cycle, so the
+  // reserve ends the search only from then on.
+  localparam logic [23:0] MATCH_CYCLES = 24'd4;
+
+  assign search_miss = searching && !swap && !search_abandon
+                       && ((wait_count >= wait_limit) || (slot_room_low[current] && (wait_count >= MATCH_CYCLES)));
 
   // A pending candidate holds the posts back, so a swap never meets a post in one
   // cycle. The cycle after a swap is also skipped while SEQUENCE_OFFSET settles.
