@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cutover,marker_full_queue",
-      "+test=gap",
+      "+test=gap,forced_cut_point",
       "+test=nomatch,stored_match_room",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
       "+test=race",

@@ -3523,6 +3523,67 @@ module talc_fas_tb;
     return p;
   endfunction
 
+  // A forced cutover takes the first frame start F that the pending slot stores after the arm, and
+  // the current slot must post nothing that it stored from F on. With the playing flow as pending
+  // source (PENDING_SOURCE names it after every cutover), F must leave once, as the first packet of
+  // the cutover. With another pending source, a current packet Q that ends right after F, or one and
+  // two cycles later, must never leave.
+  task automatic forced_cut_point();
+    talc_source now;
+    talc_source next;
+    talc_packet packets[$];
+    int idle[$];
+    int expected[$];
+    int outputs[3] = '{0, 2, 4};
+    int played[$];
+    talc_source playing[$];
+
+    now = new_source(100, 2, 4, 4, 16'($urandom), $urandom);
+    set_pending(3, now.flow, 1'b1, 32'd0);
+    send(packet_of(now, 4, 16, 1'b1));
+    send(packet_of(now, 4, 16, 1'b0));
+    send(packet_of(now, 4, 16, 1'b0));
+    wait_ingress_idle();
+    wait_until_current(3, now.flow);
+    drain();
+    csr_write_register(output_address(3, PENDING_SOURCE), 32'h164);
+    csr_write_register(output_address(3, PENDING_OFFSET), 32'h0);
+    csr_write_register(output_address(3, CUTOVER), 32'h3);
+    packets = '{packet_of(now, 2, 16, 1'b1), packet_of(now, 14, 16, 1'b0), packet_of(now, 14, 16, 1'b1)};
+    idle = '{0, 0, 0};
+    send_watched(3, packets, idle);
+    expected = '{packets[0].id, packets[1].id, packets[2].id};
+    expect_watched(3, expected, "after a forced cutover to its own flow");
+    expect_register(output_address(3, CUTOVERS), 32'd2, "CUTOVERS of output 3");
+    check_output_registers(3);
+
+    foreach (outputs[gap]) begin
+      int o;
+      talc_packet start;
+      talc_packet late;
+      o = outputs[gap];
+      now = new_source(101 + 2 * gap, 2, 4, 4, 16'($urandom), $urandom);
+      next = new_source(102 + 2 * gap, 2, 4, 4, 16'($urandom), $urandom);
+      played = '{o};
+      playing = '{now};
+      play(played, playing);
+      set_pending(o, next.flow, 1'b1, 32'd0);
+      send(packet_of(next, 1, 12, 1'b1));
+      wait_ingress_idle();
+      csr_write_register(output_address(o, CUTOVER), 32'h3);
+      start = packet_of(next, 16, 16, 1'b0);
+      late = packet_of(now, 1, 12, 1'b0);
+      packets = '{start, late};
+      idle = '{0, gap};
+      send_watched(o, packets, idle);
+      expected = '{start.id};
+      expect_watched(o, expected, $sformatf("with a current packet %0d cycles behind the frame start", gap));
+      wait_until_current(o, next.flow, 100);
+      check_output_registers(o);
+    end
+    check_spine_counters();
+  endtask
+
   // A matched cutover must find a frame start that the pending slot stored before the search
   // started, although the current slot reaches its reserve of descriptors two cycles into the
   // search. First with the playing flow as pending source, so that the pending slot stores T itself,
@@ -3644,6 +3705,7 @@ module talc_fas_tb;
         "cutover_timestamp": test_cutover_timestamp();
         "timestamp_before_egress": test_timestamp_before_egress();
         "timestamp_memory_test": test_timestamp_memory_test();
+        "forced_cut_point": forced_cut_point();
         "stored_match_room": stored_match_room();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase

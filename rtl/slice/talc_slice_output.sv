@@ -190,8 +190,14 @@ module talc_slice_output
 
   // A pending candidate holds the posts back, so a swap never meets a post in one
   // cycle. The cycle after a swap is also skipped while SEQUENCE_OFFSET settles.
+  // Under a forced cutover the candidate flag itself holds them from the edge that
+  // stores the frame start, so that no current packet stored after it is posted.
+  // Only the pending slot raises candidates, so no role select is needed.
+  logic forced_hold;
+
+  assign forced_hold = force_enable && ((slot_candidate[0] | slot_candidate[1]) != '0);
   assign offer = current_source[8] && (slot_count[current] != '0) && !searching && !waiting && !found
-                 && !swap_event && !bist_active && !bist_end;
+                 && !forced_hold && !swap_event && !bist_active && !bist_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

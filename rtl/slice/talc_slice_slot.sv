@@ -458,16 +458,24 @@ module talc_slice_slot
     end
   end
 
-  // Cutover candidates, compared against the entries as they stand
+  // Cutover candidates of the pending slot, compared against the entries as they stand. A frame
+  // start that commits now is compared on its way in, so it is a candidate from the edge that
+  // stores it.
+  logic commit_candidate;
+
+  assign commit_candidate = commit_pending && commit_frame_start && force_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        candidate[i] <= entry_valid[i] && entry_frame_start[i] && !discard[i] && !clear
-                        && ((match_enable && (entry_timestamp[i] == match_target))
-                            || (force_enable && entry_fresh[i])
-                            || any_enable);
+        candidate[i] <= !is_current && !clear && !flush
+                        && ((entry_valid[i] && entry_frame_start[i] && !discard[i]
+                             && ((match_enable && (entry_timestamp[i] == match_target))
+                                 || (force_enable && entry_fresh[i])
+                                 || any_enable))
+                            || (commit_candidate && (tail_pointer == IW'(i))));
       end
     end
   end
