@@ -64,7 +64,7 @@
       "+test=gap,forced_cut_point",
       "+test=nomatch,stored_match_room",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
-      "+test=race",
+      "+test=race,burst_cutover",
       "+test=drops,malformed_room,drop_counts",
       "+test=backpressure",
       "+test=bist,bist_wait",

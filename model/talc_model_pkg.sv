@@ -140,6 +140,10 @@ package talc_model_pkg;
     longint discard_late;
     bit in_high;
     bit judged;
+    // Set while the entry is MAYBE because the design may have dropped it for room, which the high
+    // bound of the overrun counter holds. Other MAYBE entries may have been discarded, which no
+    // counter counts.
+    bit overrun_open;
     int count_low;
     int count_high;
     int used_low;
@@ -159,6 +163,7 @@ package talc_model_pkg;
       this.discard_late = 64'h3FFF_FFFF_FFFF_FFFF;
       this.in_high = 1;
       this.judged = 0;
+      this.overrun_open = 0;
     endfunction
 
     function bit surely_present(longint t);
@@ -588,6 +593,7 @@ package talc_model_pkg;
       if (protect_drop) begin
         if (e.status == STORED)
           e.status = MAYBE;
+        e.overrun_open = 1;
         out.overruns.add(0, 1);
         out.pending_loose = 1;
       end
@@ -692,6 +698,7 @@ package talc_model_pkg;
           out.current_list.delete(i);
         end else begin
           e.status = MAYBE;
+          e.overrun_open = 1;
           out.overruns.add(0, 1);
         end
         break;
@@ -896,11 +903,11 @@ package talc_model_pkg;
       while (out.current_list.size() > 0 && out.current_list[0].packet != p) begin
         talc_entry e;
         e = out.current_list.pop_front();
-        if (e.status == MAYBE)
+        if (e.status == MAYBE && e.overrun_open)
           out.overruns.add(1, 0);
       end
       y = out.current_list.pop_front();
-      if (y.status == MAYBE)
+      if (y.status == MAYBE && y.overrun_open)
         out.overruns.add(0, -1);
 
       // a frame start sent out of a search ends that search
@@ -963,7 +970,9 @@ package talc_model_pkg;
         if (i != index && e.seen_late >= swap_early && (count >= out.depth || used + e.packet.words > RING_WORDS - 1)) begin
           e.status = MAYBE;
           e.in_high = 0;
-          out.overruns.add(0, 1);
+          if (!e.overrun_open)
+            out.overruns.add(0, 1);
+          e.overrun_open = 1;
         end
         kept.push_back(e);
       end
@@ -1373,7 +1382,8 @@ package talc_model_pkg;
         out = outputs[o];
         foreach (out.current_list[i])
           if (out.current_list[i].status == MAYBE) begin
-            out.overruns.add(1, 0);
+            if (out.current_list[i].overrun_open)
+              out.overruns.add(1, 0);
             out.current_list[i].status = DROPPED;
           end
       end

@@ -3651,6 +3651,68 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // A pending flow sends one- or two-word packets back to back, so that its slot takes a first word
+  // or retires packets in every cycle. Outputs with no current source, a forced cutover with an idle
+  // current flow and a matched cutover must each take their frame start while the burst runs.
+  task automatic burst_cutover();
+    int words_min[6] = '{1, 2, 1, 1, 1, 1};
+    int words_max[6] = '{1, 2, 2, 1, 1, 1};
+    int frame_packets[6] = '{1, 1, 4, 8, 1, 1};
+    string what[6] = '{"one-word packets", "two-word packets", "frames of four short packets",
+                       "frames of eight one-word packets", "one-word packets after a forced arm",
+                       "one-word packets during a search"};
+    for (int o = 0; o < 6; o++) begin
+      talc_source burst;
+      talc_source now;
+      talc_packet packets[$];
+      int idle[$];
+      int taken;
+      int outputs[$];
+      talc_source playing[$];
+      burst = new_source(120 + o, frame_packets[o], words_min[o], words_max[o], 16'($urandom), $urandom);
+
+      // the first packet of a flow closes a frame, so the second one is the first frame start
+      taken = 1;
+      if (o < 4) begin
+        set_pending(o, burst.flow, 1'b1, 32'd0);
+      end else begin
+        now = new_source(130 + o, 2, 4, 4, 16'($urandom), $urandom);
+        outputs = '{o};
+        playing = '{now};
+        play(outputs, playing);
+      end
+      if (o == 4)
+        arm_forced(o, burst.flow);
+
+      // the current frame ends, and T waits while the burst brings its match as packet 24
+      if (o == 5) begin
+        burst.timestamp = now.timestamp + now.timestamp_step - 24 * burst.timestamp_step;
+        set_pending(o, burst.flow, 1'b1, 32'd0);
+        csr_write_register(output_address(o, WAIT_LIMIT), 32'd1000);
+        csr_write_register(output_address(o, CUTOVER), 32'h1);
+        send(now.next(model));
+        wait_ingress_idle();
+        drain();
+        packets.push_back(now.next(model));
+        idle.push_back(0);
+        taken = 25;
+      end
+
+      for (int k = 0; k < 64; k++) begin
+        packets.push_back(burst.next(model));
+        idle.push_back(0);
+      end
+      send_watched(o, packets, idle);
+      if (watched.size() == 0 || watched[0] != packets[taken].id)
+        fail($sformatf("output %0d sent packets [%s] after a burst of %s, expected packet %0d first", o,
+                       id_list(watched), what[o], packets[taken].id));
+      expect_register(output_address(o, CUTOVERS), o < 4 ? 32'd1 : 32'd2,
+                      $sformatf("CUTOVERS of output %0d after a burst of %s", o, what[o]));
+      check_output_registers(o);
+    end
+    check_spine_counters();
+  endtask
+
   // A run may name several cases, separated by commas, with a main reset between them
   function automatic void split_names(string text, ref string names[$]);
     int first;
@@ -3707,6 +3769,7 @@ module talc_fas_tb;
         "timestamp_memory_test": test_timestamp_memory_test();
         "forced_cut_point": forced_cut_point();
         "stored_match_room": stored_match_room();
+        "burst_cutover": burst_cutover();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end

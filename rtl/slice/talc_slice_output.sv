@@ -143,8 +143,8 @@ module talc_slice_output
   assign search_abandon = (write_pending_source || (write_cutover && !write_data[0])) && searching;
 
   // The oldest candidate is valid in the cycle after it is chosen unless a
-  // retirement or a clear removes it then. Retirement follows a first word by one
-  // cycle, so the swap waits while either is under way.
+  // retirement or a clear removes it then. The swap waits while the room step
+  // discards it, or while a first word arrives whose room step would.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
@@ -155,8 +155,12 @@ module talc_slice_output
     end
   end
 
+  logic swap_discarded;
+
+  assign swap_discarded = slot_discard[pending][swap_index] || (slot_first_word[pending] && slot_retiring[pending]);
+
   always_comb begin
-    swap = found && mode_active && !slot_retiring[pending] && !slot_first_word[pending]
+    swap = found && mode_active && !swap_discarded
            && !post_recent && !write_pending_source && !bist_active && !bist_end;
   end
 

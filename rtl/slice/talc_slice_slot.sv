@@ -242,6 +242,12 @@ module talc_slice_slot
       storing_next = 1'b0;
     end
 
+    // A slot that turns current makes no room, since the swap has already checked that the new
+    // packet fits behind the matched entry
+    if (swap_in) begin
+      retire_now = 1'b0;
+    end
+
     // A cleared slot that still has posted words to read restarts right behind them. Its ring
     // may be full up to those words, and a pending slot must find room for its next packet.
     if (clear && unread_any) begin
@@ -301,7 +307,21 @@ module talc_slice_slot
     end
   end
 
-  assign retiring = retire_pending;
+  // Entries that a room step at a first word in this cycle could discard, were the slot to swap
+  // in at swap_index now: those that start within reach of the write pointer, and the new head
+  // itself when the queue after the swap would have no descriptor left for the new packet. The
+  // reach is registered against the last write pointer, so it runs one word further.
+  logic [DEPTH-1:0] reach;
+  logic             swap_full;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      reach[i] <= (entry_start[i] - write_pointer) <= 9'd128;
+    end
+  end
+
+  assign swap_full = (swap_index == tail_pointer) || (commit_pending && (swap_index == index_add(tail_pointer, CW'(1))));
+  assign retiring = reach[swap_index] || swap_full;
 
   // Stage two: retire, post, swap, commit
   logic [DEPTH-1:0] retire_mask;
@@ -463,7 +483,8 @@ module talc_slice_slot
   // stores it.
   logic commit_candidate;
 
-  assign commit_candidate = commit_pending && commit_frame_start && force_enable;
+  assign commit_candidate = commit_pending && commit_frame_start
+                            && ((match_enable && (commit_timestamp == match_target)) || force_enable || any_enable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
