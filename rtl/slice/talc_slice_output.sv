@@ -143,8 +143,8 @@ module talc_slice_output
   assign search_abandon = (write_pending_source || (write_cutover && !write_data[0])) && searching;
 
   // The oldest candidate is valid in the cycle after it is chosen unless a
-  // retirement or a clear removes it then. Retirement follows a first word by one
-  // cycle, so the swap waits while either is under way.
+  // retirement or a clear removes it then. The swap waits while the room step
+  // discards it, or while a first word arrives whose room step would.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
@@ -155,8 +155,12 @@ module talc_slice_output
     end
   end
 
+  logic swap_discarded;
+
+  assign swap_discarded = slot_discard[pending][swap_index] || (slot_first_word[pending] && slot_retiring[pending]);
+
   always_comb begin
-    swap = found && mode_active && !slot_retiring[pending] && !slot_first_word[pending]
+    swap = found && mode_active && !swap_discarded
            && !post_recent && !write_pending_source && !bist_active && !bist_end;
   end
 
@@ -180,12 +184,24 @@ module talc_slice_output
   assign waiting = arm && !forced && current_source[8] && frame_end && !searching;
   assign search_start = waiting && (slot_count[current] != '0) && slot_head_frame_start[current] && !bist_active;
   assign search_skip = waiting && (slot_count[current] != '0) && !slot_head_frame_start[current];
-  assign search_miss = searching && !swap && !search_abandon && ((wait_count >= wait_limit) || slot_room_low[current]);
+
+  // A frame start stored before the search is found in its fifth cycle, so the
+  // reserve ends the search only from then on.
+  localparam logic [23:0] MATCH_CYCLES = 24'd4;
+
+  assign search_miss = searching && !swap && !search_abandon
+                       && ((wait_count >= wait_limit) || (slot_room_low[current] && (wait_count >= MATCH_CYCLES)));
 
   // A pending candidate holds the posts back, so a swap never meets a post in one
   // cycle. The cycle after a swap is also skipped while SEQUENCE_OFFSET settles.
+  // Under a forced cutover the candidate flag itself holds them from the edge that
+  // stores the frame start, so that no current packet stored after it is posted.
+  // Only the pending slot raises candidates, so no role select is needed.
+  logic forced_hold;
+
+  assign forced_hold = force_enable && ((slot_candidate[0] | slot_candidate[1]) != '0);
   assign offer = current_source[8] && (slot_count[current] != '0) && !searching && !waiting && !found
-                 && !swap_event && !bist_active && !bist_end;
+                 && !forced_hold && !swap_event && !bist_active && !bist_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
