@@ -566,16 +566,53 @@ survivors:
 Design failures
 ---------------
 
-No case fails on the current RTL. The cases below failed on the frozen RTL
-and pass since the RTL changes that the plan lists in its section Open
-weaknesses. Each one stays in a default run.
+No case fails on the current RTL. The cases below failed before an RTL
+repair and pass since it. The first group came after the freeze, with the
+changes that the plan lists in its section Open weaknesses, and the second
+with the repairs of release 1.3. Each one stays in a default run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Rule
-     - What happened on the frozen RTL
+     - What happened before the repair
+   * - ``forced_cut_point`` (``gap``)
+     - a forced cutover takes the first frame start stored after the arm, and
+       no current packet stored after it is sent (interface specification,
+       section Forced cutover)
+     - with one flow in both slots, the frame start left on port 3 twice
+       (packets 4, 5, 5, 6). With a current packet one cycle behind the frame
+       start, that packet left first (packets 11, 10)
+   * - ``stored_match_room`` (``nomatch``)
+     - a frame start stored before the search starts is found (Matched
+       cutover, steps 3 and 4)
+     - ``MISSES`` read 1 and no cutover came, because the reserve ended the
+       search in its third cycle, a cycle before the match
+   * - ``burst_cutover`` (``race``)
+     - a takeover and a forced cutover take the first frame start that the
+       pending slot stores, during back-to-back one- and two-word packets
+       (Output with no current source, Forced cutover)
+     - output 0 sent nothing until the burst's last frame start (packets 61
+       to 64), and with frames of eight one-word packets output 3 never took
+       over
+   * - ``bist_status`` (``bist``)
+     - ``BIST_STATUS`` shows done and pass together (Spine registers)
+     - a read 5,139 cycles after the start write returned 2, pass without
+       done
+   * - ``bist_committed`` (``bist``)
+     - a packet that an output has committed to is sent before a memory test
+       clears the slots (Outputs, slots and sources, Memory test)
+     - the frame end that a matched cutover had committed behind a closed
+       egress never left, on all eight outputs
+   * - ``reset_transfer`` (``reset_main``)
+     - every access completes once across a main reset in each cycle of a
+       transfer (Resets)
+     - passes before and after the repair of the register port, whose fault
+       (the main reset's assertion sampled as data by 35 ``reg_clk`` flops)
+       no zero-delay run can show. It failed on two partial repairs: without
+       the withdrawal of an acknowledge taken at the reset's first edge, and
+       with a three-stage synchroniser in front of the new flop
    * - ``pending_room`` (``forced``)
      - a frame start that reaches a pending slot just after a swap is stored
      - the slot's write pointer stayed right behind the committed packet, so
