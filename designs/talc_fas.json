@@ -66,7 +66,7 @@
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
       "+test=race",
       "+test=drops,malformed_room,drop_counts",
-      "+test=backpressure",
+      "+test=backpressure,slice_full_rate",
       "+test=bist,bist_wait",
       "+test=reset_main",
       "+test=reset_register",

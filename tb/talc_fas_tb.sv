@@ -3457,6 +3457,66 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ run: one slice at full rate
+
+  // Sends packets of 5 words from the listed sources in turn, back to back at one word per cycle,
+  // and checks that the egress carries them at one word per cycle with no drop
+  task automatic full_rate_burst(int outputs[$], talc_source sources[$], int packets);
+    longint start_words;
+    longint first;
+    longint last;
+    longint total;
+    real rate;
+    string names;
+    names = outputs.size() == 1 ? "output" : "outputs";
+    foreach (outputs[i])
+      names = {names, i == 0 ? " " : " and ", $sformatf("%0d", outputs[i])};
+    foreach (sources[i]) begin
+      sources[i].words_min = 5;
+      sources[i].words_max = 5;
+    end
+    start_words = egress_words;
+    total = 5 * packets;
+    for (int k = 0; k < packets; k++)
+      send(sources[k % sources.size()].next(model));
+    first = -1;
+    last = cycle;
+    while (egress_words - start_words < total && cycle - last < 200) begin
+      @(negedge clk);
+      if (out_valid && out_ready) begin
+        if (first < 0)
+          first = cycle;
+        last = cycle;
+      end
+    end
+    drain();
+    rate = real'(egress_words - start_words) / real'(last - first + 1);
+    $display("%0d packets of 5 words from %s: %0d words out in %0d cycles, %0.3f words per cycle",
+             packets, names, egress_words - start_words, last - first + 1, rate);
+    if (egress_words - start_words != total)
+      fail($sformatf("%0d of %0d words left the egress", egress_words - start_words, total));
+    if (rate < 0.99)
+      fail($sformatf("the egress carried %0.3f words per cycle from %s, expected 1", rate, names));
+    foreach (outputs[i]) begin
+      expect_register(output_address(outputs[i], OVERRUN_DROPS), 32'd0,
+                      $sformatf("OVERRUN_DROPS of output %0d", outputs[i]));
+      check_output_registers(outputs[i]);
+    end
+  endtask
+
+  // Both outputs of slice 2 play flows of their own with no other traffic, first in turn and then
+  // output 4 alone. A slice must keep up with 5-word packets.
+  task automatic test_slice_full_rate();
+    int outputs[$] = '{4, 5};
+    talc_source sources[$];
+    foreach (outputs[i])
+      sources.push_back(new_source(200 + i, 4, 5, 5, 16'($urandom), $urandom));
+    play(outputs, sources);
+    full_rate_burst(outputs, sources, 240);
+    full_rate_burst('{4}, '{sources[0]}, 300);
+    check_spine_counters();
+  endtask
+
   // A run may name several cases, separated by commas, with a main reset between them
   function automatic void split_names(string text, ref string names[$]);
     int first;
@@ -3511,6 +3571,7 @@ module talc_fas_tb;
         "cutover_timestamp": test_cutover_timestamp();
         "timestamp_before_egress": test_timestamp_before_egress();
         "timestamp_memory_test": test_timestamp_memory_test();
+        "slice_full_rate": test_slice_full_rate();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end

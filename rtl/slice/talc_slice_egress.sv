@@ -65,7 +65,9 @@ module talc_slice_egress
   logic        accept;
 
   assign post_output = offer[round_robin] ? round_robin : !round_robin;
-  assign post_any = (offer != 2'b00) && !request && !bist_active;
+  // The next packet is posted in the cycle that takes the grant, so the request pins show no gap
+  // and the spine can grant the slice again after its five-cycle round trip
+  assign post_any = (offer != 2'b00) && (!request || grant) && !bist_active;
   assign post[0] = post_any && !post_output;
   assign post[1] = post_any && post_output;
 
@@ -84,7 +86,8 @@ module talc_slice_egress
       carrying <= summing;
       if (bist_active || accept) begin
         request <= 1'b0;
-      end else if (post_any) begin
+      end
+      if (post_any) begin
         request <= 1'b1;
         request_output <= post_output;
         request_words <= head_length[post_output];
