@@ -64,7 +64,7 @@
       "+test=gap",
       "+test=nomatch",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
-      "+test=race",
+      "+test=race,return_behind_committed",
       "+test=drops,malformed_room,drop_counts",
       "+test=backpressure,slice_full_rate",
       "+test=bist,bist_wait",

@@ -3457,6 +3457,75 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ run: return behind a committed packet
+
+  // Behind a closed egress, an output commits to frame end F, and a forced cutover leaves F unread
+  // in the pending slot. A second forced cutover returns the output to that slot, which stores the
+  // new source's one-word marker packet right behind F and the 5-word frame start X behind that.
+  // Once the egress opens, F and then X must leave whole. F takes lengths of either parity, the
+  // egress stays closed for an odd or even number of cycles, and the return goes to a new flow or
+  // back to the flow of F. The first cutover is forced, since a matched one needs F to count as
+  // sent, which the ports show only once F leaves.
+  task automatic return_behind_committed(int o, int frame_end_words, int closed, bit back, int base_flow);
+    int outputs[$];
+    talc_source playing[$];
+    talc_source middle;
+    talc_source last;
+    main_reset(16);
+    outputs = '{o};
+    playing.push_back(new_source(base_flow, 2, 4, 4, 16'($urandom), $urandom));
+    middle = new_source(base_flow + 1, 2, 1, 1, 16'($urandom), $urandom);
+    last = back ? playing[0] : new_source(base_flow + 2, 2, 1, 1, 16'($urandom), $urandom);
+    play(outputs, playing);
+
+    // the first packet of a flow closes a frame, so the next one is a frame start
+    send(middle.next(model));
+    wait_ingress_idle();
+
+    // F, then a frame start T, so that the one-word packet of a return to this flow is no frame start
+    ready_mode = READY_LOW;
+    wait_cycles(20);
+    playing[0].words_min = frame_end_words;
+    playing[0].words_max = frame_end_words;
+    send(playing[0].next(model));
+    playing[0].words_min = 2;
+    playing[0].words_max = 2;
+    send(playing[0].next(model));
+    wait_ingress_idle();
+    wait_cycles(30);
+
+    arm_forced(o, middle.flow);
+    middle.words_min = 3;
+    middle.words_max = 3;
+    send(middle.next(model));
+    wait_ingress_idle();
+    expect_register_cutover(o, middle.flow, "a forced cutover with the egress closed");
+
+    // a one-word marker packet, then X
+    arm_forced(o, last.flow);
+    last.words_min = 1;
+    last.words_max = 1;
+    send(last.next(model));
+    last.words_min = 5;
+    last.words_max = 5;
+    send(last.next(model));
+    wait_ingress_idle();
+    expect_register_cutover(o, last.flow, "a forced cutover back to the slot of F");
+    wait_cycles(closed);
+
+    ready_mode = READY_HIGH;
+    drain();
+    check_output_registers(o);
+    expect_register(output_address(o, CUTOVERS), 32'd3, $sformatf("CUTOVERS of output %0d", o));
+  endtask
+
+  task automatic test_return_behind_committed();
+    int lengths[8] = '{20, 21, 37, 64, 95, 118, 22, 23};
+    for (int k = 0; k < 16; k++)
+      return_behind_committed(k % 8, lengths[k % 8], 300 + k / 8, k % 2 == 1, 120 + 3 * (k % 8));
+    check_spine_counters();
+  endtask
+
   // ------------------------------------------------------------------ run: one slice at full rate
 
   // Sends packets of 5 words from the listed sources in turn, back to back at one word per cycle,
@@ -3571,6 +3640,7 @@ module talc_fas_tb;
         "cutover_timestamp": test_cutover_timestamp();
         "timestamp_before_egress": test_timestamp_before_egress();
         "timestamp_memory_test": test_timestamp_memory_test();
+        "return_behind_committed": test_return_behind_committed();
         "slice_full_rate": test_slice_full_rate();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase

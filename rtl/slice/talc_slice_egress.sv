@@ -63,11 +63,12 @@ module talc_slice_egress
   logic [31:0] request_timestamp_offset;
   logic [15:0] request_sequence_offset;
   logic        accept;
+  logic        post_hold;
 
   assign post_output = offer[round_robin] ? round_robin : !round_robin;
   // The next packet is posted in the cycle that takes the grant, so the request pins show no gap
   // and the spine can grant the slice again after its five-cycle round trip
-  assign post_any = (offer != 2'b00) && (!request || grant) && !bist_active;
+  assign post_any = (offer != 2'b00) && (!request || grant) && !bist_active && !post_hold;
   assign post[0] = post_any && !post_output;
   assign post[1] = post_any && post_output;
 
@@ -373,6 +374,52 @@ module talc_slice_egress
         queue_remaining[lane][j] <= remaining_next[j];
         queue_wait[lane][j] <= wait_next[j];
       end
+    end
+  end
+
+  // Return to a slot that is still being read
+  // Packets of one slot are granted as if they lay back to back in its ring. A cutover back into a
+  // slot with posted words still unread can leave a gap behind them, and a first word in the bank of
+  // the last unread word is then read one cycle too late for its pop. Posts therefore wait until
+  // the slot has been read. The hold is a register and stops both outputs, to keep it off the
+  // offer path.
+  logic [1:0] role_seen;
+  logic [1:0] role_change;
+  logic [1:0] swapped;
+  logic [3:0] slot_queued;
+  logic       hold_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_queued[slot] = request && (request_slot == 2'(slot));
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int j = 0; j < LANE_DEPTH; j++) begin
+          if ((2'(j) < queue_count[lane]) && (queue_slot[lane][j] == 2'(slot))) begin
+            slot_queued[slot] = 1'b1;
+          end
+        end
+      end
+    end
+    hold_next = 1'b0;
+    for (int out = 0; out < 2; out++) begin
+      role_change[out] = head_slot[out][0] != role_seen[out];
+      if ((swapped[out] || role_change[out]) && slot_queued[head_slot[out]]) begin
+        hold_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      role_seen <= '0;
+      swapped <= '0;
+      post_hold <= 1'b0;
+    end else begin
+      for (int out = 0; out < 2; out++) begin
+        role_seen[out] <= head_slot[out][0];
+        swapped[out] <= !post[out] && (swapped[out] || role_change[out]);
+      end
+      post_hold <= hold_next;
     end
   end
 
