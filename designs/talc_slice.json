@@ -53,9 +53,9 @@
       "+test=gap,forced_cut_point",
       "+test=nomatch,stored_match_room",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
-      "+test=race,burst_cutover",
+      "+test=race,burst_cutover,return_behind_committed",
       "+test=drops,malformed_room,drop_counts",
-      "+test=backpressure",
+      "+test=backpressure,slice_full_rate",
       "+test=bist,bist_wait,bist_status,bist_committed",
       "+test=reset_main,reset_transfer",
       "+test=reset_register",
