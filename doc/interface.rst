@@ -326,7 +326,9 @@ This is the normal case: the output has a current source, and ``force`` is 0.
    for the packet that arrives while ``T`` is being sent. A packet counts
    against the descriptors once its last word is stored, and against the free
    words from its first word. A search needs 4 cycles to find a match, so with
-   a ``WAIT_LIMIT`` below 4 it always ends without one. The output then counts a miss,
+   a ``WAIT_LIMIT`` below 4 it always ends without one. The reserves end a
+   search no earlier than its fifth cycle, so a frame start stored before the
+   search is still found. The output then counts a miss,
    sends the current frame start ``T`` and continues in the current slot. It
    stays armed and searches again at the next frame end.
 
@@ -588,8 +590,8 @@ raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
 and holds them until ``csr_ack`` rises. ``csr_rdata`` is valid while
 ``csr_ack`` is high after a read. The requester then lowers ``csr_req``, and
 ``csr_ack`` falls after it. A new request may start once ``csr_ack`` is low.
-Each access is performed exactly once, and a whole handshake takes about 9
-cycles of ``reg_clk``.
+Each access is performed exactly once. ``csr_ack`` rises at most 9 cycles of
+``reg_clk`` after ``csr_req`` rises.
 
 Each access that ``csr_ack`` acknowledges has taken effect. ``csr_ack`` stays
 high until ``csr_req`` falls, however long that takes, and nothing is
@@ -674,6 +676,10 @@ Latency
      - 9 cycles
      - edge that transfers the word at the egress, minus the edge that reads
        it from its memory, while ``out_ready`` is high
+   * - last word at the ingress to first word at the egress, egress idle
+     - 20 cycles, and 23 for the frame start that a takeover takes
+     - edge that transfers the first word at the egress, minus the edge that
+       transfers the last word at the ingress
 
 Each cycle in which ``out_ready`` is low adds at most one cycle to the second
 figure for the words behind it.
