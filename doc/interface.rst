@@ -526,8 +526,6 @@ would have been sent, since the streams join there.
   clears the slot or a second cutover comes first, still sets the register to
   the value that it would have carried.
 
-Release 1.1 leaves offset ``0x2C`` unmapped, and reads of it return zero.
-
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
 
