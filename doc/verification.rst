@@ -596,6 +596,18 @@ with the repairs of release 1.3. Each one stays in a default run.
      - output 0 sent nothing until the burst's last frame start (packets 61
        to 64), and with frames of eight one-word packets output 3 never took
        over
+   * - ``return_behind_committed`` (``race``)
+     - a committed packet and the packet stored behind it leave whole after
+       two cutovers return an output to its slot (Committed words in the
+       pending slot, Sending)
+     - in 8 of 16 passes the frame start behind the committed frame end
+       left with its first word taken from an older word of the read lane
+       and the others shifted by one
+   * - ``slice_full_rate`` (``backpressure``)
+     - one slice carries one word per cycle with 5-word packets (plan,
+       section Spine structure)
+     - 0.834 words per cycle from outputs 4 and 5, and ``OVERRUN_DROPS`` of
+       output 4 rose to 17, then to 64 with output 4 alone
    * - ``bist_status`` (``bist``)
      - ``BIST_STATUS`` shows done and pass together (Spine registers)
      - a read 5,139 cycles after the start write returned 2, pass without

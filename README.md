@@ -21,39 +21,38 @@ signoff` in one piece (`make signoff 5`), and the installed `signoff`
 command, which is the project's sign-off, gave SIGNOFF PASS at both levels:
 `talc_slice` with 28 checks passed and `talc_fas` with 29, its check of the
 slice's verdict included. Every one of the project's own checks passed on the
-same data, flat timing and the flat clock tree of both levels included, and
-`signoff/pending` lists nothing. doc/release.rst names what the release holds
-and how to rebuild it.
+same data, flat timing and the flat clock tree of both levels included.
+doc/release.rst names what the release holds and how to rebuild it. The
+figures below are release 1.1's.
 
-Release 1.2 adds the read-only register `CUTOVER_TIMESTAMP` at offset `0x2C`
-of each output (interface specification, section Cutover timestamp) as a
-functional ECO on release 1.1's layouts: the RTL, bench and model changes are
-patches in `eco/`, the slice's patch is built into a copy of its routed
-database with every start cell locked, and the top keeps release 1.1's
-database and is only streamed again with the ECO slice (plan, section Release
-1.2 ECO). `signoff/talc_slice_eco.toml` and `signoff/talc_fas_eco.toml` judge
-it, with frozen tables against release 1.1's layouts. Release 1.2 is not
-signed off yet: its clean-checkout `make signoff` has not completed, and the
-figures below are release 1.1's. The first trial of the slice ECO on release
-1.1's slice (run record `release_1_2_eco_1`) passed the equiv, frozen and scan
-shift checks on its patched database, but its detailed route stalled near
-1,000 markers. The second (`release_1_2_eco_2`) found the cause in the
-patch's placement, not in the route (the same route stage converges on the
-slice without the patch), and the patch stage now places the new cells by
-routability-driven global placement around the locked start: global wire
-length fell from 30% to 10% over the start's, and detailed routing from
-21,772 to 2 markers. The third (`release_1_2_eco_3`) ran two clean-checkout
-`make signoff`s of the ECO. Neither is signed off: the route stage, which
-routes every start signal net again, ended with 9 and 5 markers at one spot
-under a supply strap pair, and on the first run, which went on, the start's
-rerouted nets and the new logic missed setup after routing (-186.6 ps at SS
-after Vt swaps; release 1.1 had +13.5 ps), and the comparison of its views
-with release 1.1's failed on 3,037 arcs (clock insertion +9.5 ps at SS). The
-record also found that the patch's global placement changed from run to run;
-the ECO stages now run without address randomisation, under which two runs
-gave the same database. So the route must keep the start's wires: a global
-route of the patch's nets alone among them overflowed 56 gcells, and that
-route is the open item.
+Release 1.3 is under way in `rtl/` and is not signed off yet. It is release
+1.1's design with the read-only register `CUTOVER_TIMESTAMP` at offset `0x2C`
+of each output (interface specification, section Cutover timestamp) and
+eight repairs, each with a bench case that failed before it (verification
+plan, section Design failures): a forced cutover that sent its frame start
+twice, a search that missed a frame start stored before it started,
+takeovers that never came during bursts of short packets, wrong words after
+a return into a slot still being read, committed packets lost to a memory
+test, one grant per six cycles for a single slice, `BIST_STATUS` showing pass
+before done, and the main reset's assertion sampled as data by the register
+port. One fault of the same kind is open: packets behind a long packet of
+one output are dropped for a full descriptor queue, so throughput there
+depends on the depth (plan, section Open weaknesses). `make signoff` builds
+both levels anew from `rtl/`. Its first run on release 1.2's RTL (`make
+signoff 6`) stopped in the slice's routing ECO on a pin without an access
+point, and with that ECO retried the memory test's mux select left memory 7
+at 35.0 ps of setup slack against 50. The ECO now retries in a new session,
+and every repair stage of the slice works to the memory margin.
+
+Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
+1.1's layouts and is not signed off: its route stage, which routes every
+start signal net again, left markers under a supply strap pair, missed setup
+after routing and moved the slice's views (run record `release_1_2_eco_3`).
+Release 1.3 takes the register in a new implementation instead. The ECO's
+patches and scripts stay in the tree outside the build and CI (`eco/`,
+`flow/eco.mk`, `flow/eco_views.mk`, `flow/eco/`, the `eco_*` and
+`compare_views.py` scripts, `signoff/*_eco*.toml` and `designs/*_eco.json`),
+and `make signoff` runs them at commit 9e5d1ab.
 
 Release 1.0 (`make signoff 3`) had signed off each level but missed three
 of the project's own checks at the boundary between the levels. Release 1.1
@@ -114,8 +113,10 @@ From the outline check of `make signoff 5`.
 
 ## RTL freeze
 
-The RTL was frozen at commit 344c3ae. Every change since has a failing test
-as its reason, named in its commit, and the cases run by default:
+The RTL was frozen at commit 344c3ae. Every change since is either the
+register `CUTOVER_TIMESTAMP` that release 1.2 adds, with its own bench cases,
+or has a failing test as its reason, named in its commit, and the cases run
+by default. Release 1.1's changes:
 
 - `pending_room`: a cleared slot with unread words restarts its write pointer
   behind them;
@@ -125,11 +126,11 @@ as its reason, named in its commit, and the cases run by default:
   counter, and a pending slot refuses and counts a packet that would reach an
   unread committed word.
 
-The interface specification now states the pending slot's capacity while it
-holds committed words, and the plan's Open weaknesses end fixed or settled.
-The mutant draws catch 29 of 30 at both levels (19 of 20 control), and the
-second top-level draw 28 of 30 and 19 of 20. The verification plan explains
-each survivor.
+Release 1.3's repairs add eight cases, listed with what each saw before
+its repair in the verification plan, section Design failures. The mutant
+draws of release 1.1 caught 29 of 30 at both levels (19 of 20 control), and
+the second top-level draw 28 of 30 and 19 of 20. The verification plan
+explains each survivor.
 
 ## Hand-off
 
