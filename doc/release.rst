@@ -1,48 +1,61 @@
 Talc-FAS releases
 =================
 
-Release 1.2, in progress
+Release 1.3, in progress
 ------------------------
 
-Release 1.2 adds ``CUTOVER_TIMESTAMP`` at offset ``0x2C`` of each output
+Release 1.3 is a new implementation of both levels from ``rtl/``. The RTL is
+release 1.1's with ``CUTOVER_TIMESTAMP`` at offset ``0x2C`` of each output
 (interface specification, sections Output registers, Cutover timestamp and
-Where requests meet) as a functional ECO on the layouts of release 1.1 (plan,
-section Release 1.2 ECO). Nothing else changes at the ports: pins, outline,
-budgets and clocks are release 1.1's.
+Where requests meet) and eight repairs, each with a bench case in a default
+run that failed before it (verification plan, section Design failures):
 
-* ``rtl/``, ``tb/``, ``model/`` and the flow scripts of both levels are
-  release 1.1's. The RTL, bench and model changes are patches in ``eco/``,
-  applied by ``make eco-sources`` to a copy under ``build/eco/src``.
-* ``make signoff`` builds release 1.1's layouts, copies their final
-  databases to ``build/eco/start``, runs the slice ECO (``make eco-slice``),
-  writes its views to ``build/eco/talc_slice/views``, compares them with
-  release 1.1's (``make eco-views-compare``), streams release 1.1's top again
-  with the ECO slice (``make eco-top``), and then runs
-  ``signoff/talc_slice_eco.toml`` and ``signoff/talc_fas_eco.toml`` with
-  ``--record --release`` and the project's own checks on the ECO's data.
-* Release 1.1 alone is rebuilt by ``make slice-final``, ``make slice-views``
-  and ``make top-final`` from the same checkout, judged by
-  ``signoff/talc_slice.toml`` and ``signoff/talc_fas.toml``, or by ``make
-  signoff`` on a checkout of commit aad9961.
+* a forced cutover holds the current slot's posts from the frame start that
+  it takes, so that frame start leaves once;
+* the reserves end a search from its fifth cycle, so a frame start stored
+  before the search is found;
+* a takeover, a forced and a matched cutover complete during back-to-back
+  one- and two-word packets;
+* an output that returns to a slot still being read waits to post until the
+  slot's posted packets are read;
+* a memory test sends the packets that the outputs have committed to before
+  it clears the slots;
+* a slice posts its next packet in the cycle that takes the grant, so one
+  slice carries one word per cycle with 5-word packets;
+* ``BIST_STATUS`` sets done and pass at one edge;
+* the register port takes the main reset from one ``reg_clk`` flop.
 
-Release 1.2 is not signed off yet. The first trial of the slice ECO on
-release 1.1's slice has the run record ``release_1_2_eco_1``: its patched
-database passed the equiv, frozen and scan shift checks, and its detailed
-route stalled near 1,000 markers around the patched output controllers. The
-second, ``release_1_2_eco_2``, traced that to the patch's placement and
-replaced it with routability-driven global placement of the new cells around
-the locked start (commit 3ea45fb), under which detailed routing fell from
-21,772 to 2 markers and the scan shift check passed. The third,
-``release_1_2_eco_3``, ran clean-checkout ``make signoff`` of commits 7d65e55
-and 62198d7: the route stage, which routes every start signal net again,
-ended with 9 and 5 markers at one spot under a supply strap pair, and the
-first run, which went on, missed setup after routing on new and on start
-paths (-186.6 ps at SS after Vt swaps) and failed the view comparison on
-3,037 arcs. Neither was signed off. ``make signoff`` now records each ECO
-level in one sign-off run and applies the release bars in a second, since
-``signoff`` takes ``--record`` and ``--release`` only apart. The ECO
-stages now run without address randomisation (commit fa62397), since the
-patch's global placement had changed from run to run.
+Pins, outline, budgets and clocks are release 1.1's. The flow changes are
+the slice routing ECO's second attempt after a stop on a pin without an
+access point, and the memory margin in the slice's clock-tree and
+global-route repairs (run record ``make_signoff_6``). One fault is open:
+packets behind a long packet of one output wait in descriptors, so
+throughput there depends on the depth (plan, section Open weaknesses).
+
+Release 1.3 is not signed off yet. ``make signoff`` builds it as it built
+release 1.1, with ``--record`` at both levels.
+
+Release 1.2, not signed off
+---------------------------
+
+Release 1.2 was to add ``CUTOVER_TIMESTAMP`` as a functional ECO on the
+layouts of release 1.1 (plan, section Release 1.2 ECO), with the RTL, bench
+and model changes as patches in ``eco/`` and its own sign-off configurations
+``signoff/talc_slice_eco.toml`` and ``signoff/talc_fas_eco.toml``. Three run
+records follow it. The first, ``release_1_2_eco_1``, passed the equiv,
+frozen and scan shift checks on the patched slice, and its detailed route
+stalled near 1,000 markers. The second, ``release_1_2_eco_2``, placed the new
+cells by routability-driven global placement around the locked start, under
+which detailed routing fell from 21,772 to 2 markers. The third,
+``release_1_2_eco_3``, ran two clean-checkout ``make signoff``\ s: the route
+stage, which routes every start signal net again, ended with 9 and 5 markers
+at one spot under a supply strap pair, and the first run, which went on,
+missed setup after routing (-186.6 ps at SS after Vt swaps) and failed the
+comparison of its views with release 1.1's on 3,037 arcs.
+
+Release 1.3 takes the register in a new implementation instead. The ECO's
+patches and scripts stay in the tree outside the build and CI, and ``make
+signoff`` at commit 9e5d1ab runs them.
 
 Release 1.1
 -----------
