@@ -801,6 +801,11 @@ rewrite of the packet that the cutover took, and one more case of the read
 multiplexer. We make it as a functional ECO on the routed layouts of release
 1.1, so that their closure is kept and the change is judged by what it moved.
 
+This ECO was not signed off (run record ``release_1_2_eco_3``), and release
+1.3 takes the register into ``rtl/`` and implements both levels anew. The
+section below describes the ECO as its scripts do at commit 9e5d1ab, where
+``make signoff`` runs them. They stay in the tree outside the build and CI.
+
 ``rtl/``, ``tb/``, ``model/`` and the flow stay as they are, so ``make``
 still builds release 1.1. The change is a set of patches in ``eco/`` that
 ``make eco-sources`` applies to a copy under ``build/eco/src``. The ECO stages
