@@ -345,3 +345,16 @@ view, so they are estimates.
      - trial 0 after one round; clean-checkout runs 9 and 5 after their
        rounds
      - 3,046 or 3,047 cells added, 377 removed
+   * - ``make_signoff_6``
+     - ``make signoff`` on a clean checkout of ccaa6bd, release 1.2's RTL
+       implemented anew; stopped in the slice's routing ECO on DRT-1231.
+       The ECO retried by hand, and a trial of the memory margin in every
+       repair from the clock tree on
+     - slice +8.8 in func without the memory margin; -15.0 with it (15
+       endpoints, after 1,011 Vt swaps); trial +8.6 with it (0 endpoints,
+       after 665)
+     - not judged
+     - slice +10.1, trial +10.0
+     - 0
+     - 0 router markers after the ECO's second attempt, in both
+     - 16,215 um\ :sup:`2` slice cell area after the ECO
