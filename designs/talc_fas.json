@@ -66,7 +66,7 @@
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
       "+test=race,burst_cutover,return_behind_committed",
       "+test=drops,malformed_room,drop_counts",
-      "+test=backpressure,slice_full_rate",
+      "+test=backpressure,slice_full_rate,grant_stall",
       "+test=bist,bist_wait,bist_status,bist_committed",
       "+test=reset_main,reset_transfer",
       "+test=reset_register",

@@ -95,8 +95,10 @@ module talc_fas_tb;
   localparam int READY_LONG = 3;
   localparam int READY_GAPS = 4;
   localparam int READY_PULSE = 5;
+  localparam int READY_STALL = 6;
   int ready_mode = READY_HIGH;
   int stall_left = 0;
+  int stall_delay = 0;
   int pulse_low = 4;
 
   function automatic void fail(string message);
@@ -543,6 +545,17 @@ module talc_fas_tb;
           out_ready <= 1'b0;
         end else begin
           stall_left = pulse_low;
+          out_ready <= 1'b1;
+        end
+      end
+      READY_STALL: begin
+        if (stall_delay > 0) begin
+          stall_delay--;
+          out_ready <= 1'b1;
+        end else if (stall_left > 0) begin
+          stall_left--;
+          out_ready <= 1'b0;
+        end else begin
           out_ready <= 1'b1;
         end
       end
@@ -4084,6 +4097,68 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ run: a stall behind a one-word grant
+
+  // Behind a closed egress, one output of a slice stores packets of 12, 4 and 4 words and the
+  // other two one-word packets, so that a one-word packet leaves between each pair of the first
+  // output. The egress then opens, and out_ready falls for 4 or 5 cycles, starting at each cycle
+  // of a window around the grant of the first one-word packet. A stall from that grant on lets
+  // the 4-word packet be granted while its read lane still reads the 12-word one. The four passes
+  // of each stall cover both read lanes (a pass sends five packets) and both cycle parities.
+  task automatic grant_stall(int s);
+    talc_source long_source;
+    talc_source short_source;
+    talc_source sources[$];
+    int outputs[$];
+    outputs = '{2 * s, 2 * s + 1};
+    long_source = new_source(60 + 2 * s, 3, 4, 4, 16'($urandom), $urandom);
+    short_source = new_source(61 + 2 * s, 2, 1, 1, 16'($urandom), $urandom);
+    sources = '{long_source, short_source};
+    play(outputs, sources);
+    short_source.words_min = 1;
+    short_source.words_max = 1;
+    for (int low = 4; low <= 5; low++)
+      for (int high = 10; high <= 16; high++)
+        for (int pass = 0; pass < 4; pass++) begin
+          int waited;
+          ready_mode = READY_LOW;
+          wait_cycles(2);
+          long_source.words_min = 12;
+          long_source.words_max = 12;
+          send(long_source.next(model));
+          long_source.words_min = 4;
+          long_source.words_max = 4;
+          send(short_source.next(model));
+          send(long_source.next(model));
+          send(short_source.next(model));
+          send(long_source.next(model));
+          wait_ingress_idle();
+          wait_cycles(30);
+          while (cycle % 2 != pass / 2)
+            @(posedge clk);
+          stall_delay = high;
+          stall_left = low;
+          ready_mode = READY_STALL;
+          waited = 0;
+          while ((model.outstanding(outputs[0]) > 0 || model.outstanding(outputs[1]) > 0 || egress_packet != null)
+                 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 2000)
+            fail($sformatf("slice %0d still holds packets 2,000 cycles after a stall of %0d cycles", s, low));
+        end
+    drain();
+    foreach (outputs[i])
+      check_output_registers(outputs[i]);
+  endtask
+
+  task automatic test_grant_stall();
+    for (int s = 0; s < 4; s++)
+      grant_stall(s);
+    check_spine_counters();
+  endtask
+
   // A run may name several cases, separated by commas, with a main reset between them
   function automatic void split_names(string text, ref string names[$]);
     int first;
@@ -4146,6 +4221,7 @@ module talc_fas_tb;
         "burst_cutover": burst_cutover();
         "return_behind_committed": test_return_behind_committed();
         "slice_full_rate": test_slice_full_rate();
+        "grant_stall": test_grant_stall();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end
