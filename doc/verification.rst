@@ -473,6 +473,12 @@ Three survivors of the second draw are left for the same reason:
    * - top level, ``--seed 2``
      - 28 of 30
      - 19 of 20
+   * - slice, the usual draw on the release 1.3 RTL
+     - 28 of 30
+     - 19 of 20
+   * - top level, the usual draw on the release 1.3 RTL
+     - 27 of 30
+     - 19 of 20
 
 One survivor of the usual top-level draw holds the spine's running flag at 1, so
 the ingress and the register access start two cycles earlier after a main
@@ -562,6 +568,93 @@ survivors:
   sooner. The interface fixes no cycle at which the test takes over after
   ``in_ready`` falls, so a swap or search start that falls in those cycles
   may equally have come after the test started.
+
+The usual draws on the release 1.3 RTL first caught 28 of 30 in the slice
+and 26 of 30 at the top level, with 19 of 20 of the control logic at both
+levels. With ``grant_stall`` the top level catches 27 of 30 (table above).
+Three of their survivors are explained above: the lane queue wait, the
+collar write on a functional read and the running flag. Of the other five,
+``grant_stall`` catches one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect at the ports
+     - Case
+   * - the remaining word count of the second packet in read lane 0 of
+       slice 2 never written
+     - a stall that starts with the grant of a one-word packet of output 5
+       lets the next packet of output 4 be granted while its lane still
+       reads the 12-word packet before it. The lane then takes the new
+       packet with a stale count, so output 5 sends a packet with an unknown
+       tag and output 4 stops sending
+     - ``backpressure``, ``grant_stall``
+
+A lane holds a second packet only when a stall lets the next packet of that
+lane be granted before the lane has issued the last read of the packet
+before it, and then for one cycle. A probe in a copy of the egress RTL saw
+the random stalls of ``backpressure`` do that eleven times over the run
+(seed 1, registers starting at ones as in the mutant draws), never in lane 0
+of slice 2. ``grant_stall`` does it four times in each slice, twice in each
+lane.
+
+The other four change nothing that the ports can show:
+
+* The reach of descriptor 1 held at 0 in the swap wait of slot 1, in every
+  slice. A swap waits in the cycle of a first word at the pending slot whose
+  room step could discard the swap entry. It tests this in two ways: the
+  entry starts at most 128 words ahead of the write position of the cycle
+  before (the reach), or the queue from the entry on would leave no
+  descriptor for the new packet. For the reason given for the retire count
+  above, an entry that starts within the 128 words ahead of the write
+  position has at least four packets from its start to the write position,
+  so it is the oldest of a full queue or of three with a commit on its way,
+  and the queue test holds the swap by itself. The reach alone holds a swap
+  only for an entry exactly 128 words ahead after a cycle without a write,
+  or after a drop has moved the write position back, and that room step
+  keeps the entry. The mutant then swaps one cycle earlier onto the same
+  packet, and since a swap skips the room step, the slots end up as in the
+  real design. If the next cycle brings another first word, whose room step
+  does discard the entry, the real design loses the match that the mutant
+  takes. The interface allows both, since a match that is discarded before
+  the cutover takes effect counts as no match, and it fixes no cycle for the
+  swap within a search. A probe in a copy of the slot RTL found, over the
+  twelve default runs, no first word whose room step could discard a valid
+  entry of a pending slot other than the oldest of a full queue. The reach
+  alone was set at 157 first words, 3 of them on a swap entry, and the
+  twelve runs pass with the mutant in all four slices.
+* The fresh flag of descriptor 1 in slot 0 of slice 3 cleared in every cycle
+  without a commit. The flag marks a frame start stored since the last
+  ``CUTOVER`` write, and a forced cutover takes only such a frame start.
+  With the mutant the flag lasts one cycle, and the forced candidate that it
+  raises two, instead of until the swap. The candidate is raised at the edge
+  that stores the frame start and holds back the posts from then on, and the
+  output swaps in the second cycle after that edge. Nothing can hold that
+  swap back: no post is made in the cycle before it, the write position is
+  still right behind the frame start, and the queue test of a first word
+  would need three packets behind it. A forced cutover is enabled only by a
+  ``CUTOVER`` write, which clears every flag but one set in its own cycle,
+  so only a frame start stored in that cycle has a flag and no candidate
+  yet. The swap then comes one cycle later, in the last cycle of the
+  mutant's candidate, and a first word can hold it only when its room step
+  discards the frame start, which the real design then does as well. The
+  register port can't place that write on one cycle of ``clk`` in any case.
+  The probe counted 288 forced swaps over the twelve runs, each in the
+  second cycle after its frame start was stored, and the runs pass with
+  every flag of every slot cleared in each cycle without a commit.
+* The grant stop of the memory test held at 1 in the wait at its end. The
+  mutant sets the stop in every cycle of that wait except the last, where
+  the release is unchanged. The stop is already set in those cycles, since
+  the controller sets it when it leaves the sending of the posted packets
+  for the clear, and nothing releases it before the last cycle of the wait.
+  The mutant is equivalent. A probe in a copy of the controller found the
+  stop set in all 60 cycles of the wait in the 15 tests of the twelve runs.
+* The packet start loaded at a refused first word in slot 0 of slice 0, from
+  the control draw. It is the mutant explained above for slice 3, slot 0, in
+  another slot, and the same reason holds. The probe counted 24 refused
+  first words over the twelve runs, and the packet start was never read
+  before the next accepted first word loaded it again.
 
 Design failures
 ---------------
