@@ -42,7 +42,18 @@ both levels anew from `rtl/`. Its first run on release 1.2's RTL (`make
 signoff 6`) stopped in the slice's routing ECO on a pin without an access
 point, and with that ECO retried the memory test's mux select left memory 7
 at 35.0 ps of setup slack against 50. The ECO now retries in a new session,
-and every repair stage of the slice works to the memory margin.
+and every repair stage of the slice works to the memory margin. The second
+run (`make signoff 7`, commit ef26dcb, release 1.3's RTL) gave SIGNOFF PASS
+for `talc_slice` (27 checks passed, setup +1.4 ps, hold +6.4 ps), with its
+lock check not applicable because that clone stood apart from the locked
+limits (`signoff lock` in the same clone passed). The top's run had passed
+every check that had reported when this was written. The own check of
+memory slack read 31.0 ps on memory 6, again from the mux select, and the
+flow's own final report read -3.0 ps on `test_si[9]`. Two changes since,
+not yet run through `make signoff`: each memory's collar registers its own
+copy of the select and pattern bits, and the slice drops the setup check
+from `test_si` outside scan shift, as the top does (run record
+`make_signoff_7`).
 
 Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
 1.1's layouts and is not signed off: its route stage, which routes every
