@@ -358,3 +358,15 @@ view, so they are estimates.
      - 0
      - 0 router markers after the ECO's second attempt, in both
      - 16,215 um\ :sup:`2` slice cell area after the ECO
+   * - ``make_signoff_7``
+     - ``make signoff`` on a clean checkout of ef26dcb, release 1.3's RTL:
+       slice SIGNOFF PASS (lock check not applicable in that clone); memory
+       slack 31.0 ps against 50; the top's run not ended when recorded
+     - slice +1.4 (sign-off), -3.0 in the flow's final report on
+       ``test_si[9]``; top +23.4 after its ECO rounds
+     - 0 at sign-off
+     - slice +6.4 (sign-off), top +7.0 after its ECO rounds
+     - 0
+     - slice 1 router marker, cleared by the routing ECO
+     - 32,833 slice cells after synthesis, 16,289 um\ :sup:`2` slice cell
+       area after the ECO

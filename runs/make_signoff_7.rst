@@ -12,6 +12,19 @@ as not applicable. The top's run, started later, found them.
 Slice
 -----
 
+The slice's sign-off run passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS talc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=77.132 period_ns=0.888 setup_slack_ns=0.001413 hold_slack_ns=0.006427 ...
+
+Its lock check was not applicable because the clone had no locked limits
+beside it. ``signoff lock`` in the same clone, once they could be found,
+read ``LOCK PASS``, and the top's run, started later, passed its lock check.
+Sign-off read +1.4 ps of setup where the flow's own final report read -3.0
+ps on ``test_si[9]``.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,3 +75,18 @@ Two changes followed, for the next run:
 A trial of the collar change, the slice from synthesis on a clone of commit
 9ad371a, read -71.4 ps before the clock tree's repair where make signoff 7
 read -130.7 ps.
+
+Top
+---
+
+The top was built on the routed slice's views. After its three ECO rounds
+it read +23.4 ps of setup at SS and +7.0 ps of hold at FF. Its sign-off run
+had passed lock, size, design, structure, equiv, grid, lvs, crossings (9 of
+9), macros, corners, slack (51 of 51), bench, power, coverage, placement,
+constrained, exceptions, sdc, routing and gatesim (24 of 24) when this
+record was written. Its verdict, the drop maps and the project's own checks
+had not come out by then and are not recorded here.
+
+In the crossings report, ``rst_n`` reaches only the two stages of the
+register-side reset synchroniser on ``reg_clk`` and the three of the main
+one on ``clk``, in func and mbist. No register-port flop appears there.
