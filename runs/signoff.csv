@@ -17,20 +17,20 @@ talc_fas,setup_slack_ns,0.053139
 talc_fas,synth_cells,12009
 talc_fas,timed_endpoints,22004
 talc_fas,wire_length_um,196740
-talc_slice,bench_bist_cycles,5179
+talc_slice,bench_bist_cycles,5231
 talc_slice,bench_egress_gbps,144.14
 talc_slice,bench_ingress_gbps,144.14
 talc_slice,bench_ingress_to_write_cycles,6
 talc_slice,bench_read_to_egress_cycles,8
-talc_slice,cell_area_um2,4672.99
+talc_slice,cell_area_um2,4923
 talc_slice,core_area_um2,29717.5
 talc_slice,die_area_um2,30097.6
 talc_slice,excepted_endpoints,20
 talc_slice,exceptions,5
-talc_slice,hold_slack_ns,0.004226
+talc_slice,hold_slack_ns,0.006427
 talc_slice,period_ns,0.888
-talc_slice,power_mw,76.4946
-talc_slice,setup_slack_ns,0.013485
-talc_slice,synth_cells,31258
-talc_slice,timed_endpoints,33215
-talc_slice,wire_length_um,401919
+talc_slice,power_mw,77.1322
+talc_slice,setup_slack_ns,0.001413
+talc_slice,synth_cells,32825
+talc_slice,timed_endpoints,33725
+talc_slice,wire_length_um,451506
