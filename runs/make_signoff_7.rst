@@ -81,10 +81,11 @@ Top
 
 The top was built on the routed slice's views. After its three ECO rounds
 it read +23.4 ps of setup at SS and +7.0 ps of hold at FF. Its sign-off run
-had passed lock, size, design, structure, equiv, grid, lvs, crossings (9 of
-9), macros, corners, slack (51 of 51), bench, power, coverage, placement,
-constrained, exceptions, sdc, routing, gatesim (24 of 24) and mutants when
-this record was written, with the design-rule check still running. Its verdict, the drop maps and the project's own checks
+had passed 26 checks when this record was written: lock, size, design,
+structure, equiv, grid, lvs, crossings (9 of 9), macros, parasitics,
+electrical, corners, slack (51 of 51), bench, power, coverage, placement,
+ir, rtl, clocks, constrained, exceptions, sdc, routing, gatesim (24 of 24)
+and mutants, with the design-rule check still running. Its verdict, the drop maps and the project's own checks
 had not come out by then and are not recorded here.
 
 In the crossings report, ``rst_n`` reaches only the two stages of the
