@@ -969,12 +969,15 @@ cases run at both levels in the runs named in the testbench plan.
      - Open. The number of packets that can wait is the descriptor depth, so
        throughput behind a long packet depends on it, against the
        requirements. Each waiting packet needs its length, timestamp and
-       sequence number before it is granted (about 60 bits), and 128 words of
-       5-word packets need 26 entries an output, about 3,100 flops a slice,
-       which the slice outline has no room for. Closing it needs either that
-       storage in a larger outline, or a rewrite that takes the header from
-       the memory after the grant at the cost of the spare latency cycle
-     - none yet
+       sequence number before it is granted (61 bits without its start), and
+       128 words of 5-word packets need 26 of them. A pool of 24 such
+       descriptors shared by a slice's two outputs passed the bench, but took
+       the slice to 58.2% utilization at global placement against the
+       specification's 52% (run record ``descriptor_pool_1``). Closing it
+       needs a rewrite that takes the header from the memory after the grant,
+       so that a waiting packet needs only its length and flags
+     - ``long_packet_queue``, fails (verification plan, section Known
+       misses)
    * - Two cutovers of one output while a packet that the output committed
        to before the first one is still being read
      - Required behaviour (interface specification, section Outputs, slots

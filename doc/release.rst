@@ -30,7 +30,8 @@ the slice routing ECO's second attempt after a stop on a pin without an
 access point, and the memory margin in the slice's clock-tree and
 global-route repairs (run record ``make_signoff_6``). One fault is open:
 packets behind a long packet of one output wait in descriptors, so
-throughput there depends on the depth (plan, section Open weaknesses).
+throughput there depends on the depth (plan, section Open weaknesses, and the
+failing case ``long_packet_queue``).
 
 Release 1.3 is not signed off yet. ``make signoff`` builds it as it built
 release 1.1, with ``--record`` at both levels.

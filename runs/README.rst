@@ -370,3 +370,14 @@ view, so they are estimates.
      - slice 1 router marker, cleared by the routing ECO
      - 32,833 slice cells after synthesis, 16,289 um\ :sup:`2` slice cell
        area after the ECO
+   * - ``descriptor_pool_1``
+     - slice trial of a descriptor pool for the current slots, on 07cf33c's
+       flow; stopped in the repair after global routing, and dropped for the
+       slice's utilization (58.2% against 52%)
+     - -376.2 after global routing (repair stalled), +15.4 after the clock
+       tree
+     - -318,069 before the repair after global routing
+     - -56.2 before the repair after global routing
+     - 0
+     - not routed
+     - 6,244 um\ :sup:`2` of placed cells (4,751 without the pool)

@@ -4159,6 +4159,47 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // ------------------------------------------------------------------ run: short packets behind a long one
+
+  // Output 2 plays a flow with no other traffic, and the flow sends a 128-word packet with shorter
+  // packets right behind it at one word per cycle. The short packets wait for their grants while the
+  // long one leaves, and the words arrive no faster than the egress sends them, so none may be
+  // dropped. Two more passes put the short packets on output 3, the other output of the slice.
+  task automatic long_packet_burst(talc_source long_source, talc_source short_source, int words, int packets);
+    int outputs[$] = '{2, 3};
+    bit [31:0] earlier_drops[2];
+    foreach (outputs[i])
+      csr_read_register(output_address(outputs[i], OVERRUN_DROPS), earlier_drops[i]);
+    long_source.words_min = 128;
+    long_source.words_max = 128;
+    send(long_source.next(model));
+    short_source.words_min = words;
+    short_source.words_max = words;
+    for (int k = 0; k < packets; k++)
+      send(short_source.next(model));
+    drain();
+    foreach (outputs[i])
+      expect_register(output_address(outputs[i], OVERRUN_DROPS), earlier_drops[i],
+                      $sformatf("OVERRUN_DROPS of output %0d after %0d packets of %0d words behind 128",
+                                outputs[i], packets, words));
+  endtask
+
+  task automatic test_long_packet_queue();
+    int outputs[$] = '{2, 3};
+    int words[$] = '{12, 20, 8, 5};
+    int packets[$] = '{10, 6, 16, 40};
+    talc_source sources[$];
+    sources = '{new_source(80, 4, 4, 4, 16'($urandom), $urandom), new_source(81, 4, 4, 4, 16'($urandom), $urandom)};
+    play(outputs, sources);
+    foreach (words[k])
+      long_packet_burst(sources[0], sources[0], words[k], packets[k]);
+    long_packet_burst(sources[0], sources[1], 12, 10);
+    long_packet_burst(sources[0], sources[1], 5, 40);
+    foreach (outputs[i])
+      check_output_registers(outputs[i]);
+    check_spine_counters();
+  endtask
+
   // A run may name several cases, separated by commas, with a main reset between them
   function automatic void split_names(string text, ref string names[$]);
     int first;
@@ -4222,6 +4263,7 @@ module talc_fas_tb;
         "return_behind_committed": test_return_behind_committed();
         "slice_full_rate": test_slice_full_rate();
         "grant_stall": test_grant_stall();
+        "long_packet_queue": test_long_packet_queue();
         default: fail($sformatf("unknown run %s", names[i]));
       endcase
     end

@@ -37,7 +37,11 @@ test, one grant per six cycles for a single slice, `BIST_STATUS` showing pass
 before done, and the main reset's assertion sampled as data by the register
 port. One fault of the same kind is open: packets behind a long packet of
 one output are dropped for a full descriptor queue, so throughput there
-depends on the depth (plan, section Open weaknesses). `make signoff` builds
+depends on the depth (plan, section Open weaknesses). Its case,
+`long_packet_queue`, fails and is left out of the default runs (verification
+plan, section Known misses). A pool of descriptors that repairs it passed the
+bench but took the slice to 58.2% utilization against the specification's 52%
+(run record `descriptor_pool_1`). `make signoff` builds
 both levels anew from `rtl/`. Its first run on release 1.2's RTL (`make
 signoff 6`) stopped in the slice's routing ECO on a pin without an access
 point, and with that ECO retried the memory test's mux select left memory 7
