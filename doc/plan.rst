@@ -663,16 +663,17 @@ analysis on ``test_mode`` and ``test_se`` defines the modes and is not listed.
        every mode, so the pin never changes inside the hold window of a
        capture outside.
    * - no setup check from ``test_si``
-     - both levels, func and mbist
+     - top, func and mbist
      - Inside one clock, proof by mode. The case analysis holds ``test_se`` at
        0, so every scan flop takes its functional input, and no value on
        ``test_si`` reaches a register in these modes. The interface
        specification, section Test, lets ``test_si`` be ignored outside scan
        shift. In scan_shift the same paths are timed against their 4.0 ns
        budget with no exception, and the hold check stays in every mode. The
-       exception rests on the case analysis, so the timing views of both
-       levels, which drop the case analysis to serve every mode, drop it too
-       and keep the arcs that the top's scan shift times.
+       exception rests on the case analysis, so the top's timing view, which
+       drops the case analysis to serve every mode, drops it too. The slices
+       keep the check, since their views carry the arcs that the top's scan
+       shift times.
    * - ``rst_n`` and ``reg_rst_n``: 888 ps bound from the port, no hold
      - top, func and mbist
      - Both resets assert asynchronously and are released through

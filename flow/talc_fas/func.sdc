@@ -84,7 +84,7 @@ set_false_path -setup -to [get_ports test_so*]
 # flop takes its functional input and no value on test_si reaches a register. Its setup check is dropped in
 # both modes and its hold check stays. Scan shift times it. The exception rests on the case analysis, so
 # the timing view, which drops the case analysis to serve every mode (::timing_model), drops it too and
-# keeps the setup arcs of test_si. The slices do the same in their own modes.
+# keeps the setup arcs of test_si. The slices keep the check in their own modes for the same reason.
 if {![info exists ::timing_model]} {
   set_false_path -setup -from [get_ports test_si*]
 }

@@ -27,8 +27,6 @@ proc set_driving_cell {args} {}
 # Clocks are propagated once the slice has its tree, which leaves the clock pin driving a few root buffers.
 # Before that the clock stays ideal: through one unbuffered net and the clock gates it would put over a
 # nanosecond into every arc.
-# The SDC keeps the setup arcs of test_si for a timing view, which the top's scan shift times.
-set ::timing_model 1
 set clock_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
 set ::clock_tree_built [expr {$clock_loads <= 16}]
 read_sdc_strict $env(SLICE_SDC)

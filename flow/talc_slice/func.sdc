@@ -64,11 +64,3 @@ set_output_delay {*}$outside -min 0 [get_ports test_so*]
 # test_so carries no defined value outside scan shift, so nothing outside samples it here or in the
 # memory test. Its setup check is dropped in both modes and its hold check stays. Scan shift times it.
 set_false_path -setup -to [get_ports test_so*]
-# test_si is ignored outside scan shift: test_se is held at 0 here and in the memory test, so every scan
-# flop takes its functional input and no value on test_si reaches a register. Its setup check is dropped in
-# both modes and its hold check stays. Scan shift times it. The timing views (::timing_model) keep the setup
-# arcs, which the top's scan shift times. In make signoff 7 the pin's wire to the first flop of chain 9
-# missed by 3.0 ps in func.
-if {![info exists ::timing_model]} {
-  set_false_path -setup -from [get_ports test_si*]
-}
