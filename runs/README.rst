@@ -381,3 +381,15 @@ view, so they are estimates.
      - 0
      - not routed
      - 6,244 um\ :sup:`2` of placed cells (4,751 without the pool)
+   * - ``make_signoff_8``
+     - ``make signoff`` on a clean checkout of 07cf33c (collar copies of the
+       memory test's select, no slice setup check from ``test_si``); stopped
+       at the slice's global route, and two global routes and two global
+       placements to find the cause
+     - slice -136.0 after placement; trials -1,035.5 and -1,073.6 after
+       global routing, before repair
+     - -5,849 after placement
+     - not reached
+     - 21 (stopped); trials 0
+     - not routed
+     - 476,644 um placed wire length (379,723 in ``make_signoff_7``)

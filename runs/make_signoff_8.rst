@@ -1,0 +1,94 @@
+Make signoff 8
+==============
+
+``make signoff`` on a clean checkout of commit 07cf33c started at 23:01 on one
+machine, with the flow on 4 threads. It was the first run of the two changes
+that followed ``make signoff 7``: one kept copy of the memory test's select
+and pattern bits in each collar, registered from the slice's pins, and no
+setup check from ``test_si`` in the slice's functional and memory test
+modes.
+
+The slice's global route stopped with overflow, and the run was stopped
+there:
+
+.. code-block:: text
+
+   M3              647936        437510           67.52%             0 /  1 /  1
+   M4              560976        268299           47.83%             1 /  0 / 13
+   M5              535677        177864           33.20%             0 /  1 /  7
+   Total          2234188       1140251           51.04%             1 /  2 / 21
+   [INFO GRT-0018] Total wirelength: 776367 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The six congested cells lie at x 70 to 90 um, at the foot of the channel of
+memories 2 and 3 and further down the logic strip.
+
+Cause
+-----
+
+The placement, not the router, had changed. Against ``make signoff 7``
+(commit ef26dcb, the same flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``make signoff 7``
+     - ``make signoff 8``
+   * - global placement, setup at SS
+     - -97.8 ps, TNS -761 ps
+     - -239.6 ps, TNS -18,044 ps
+   * - detailed placement, setup at SS
+     - -41.4 ps, TNS -354 ps
+     - -136.0 ps, TNS -5,849 ps
+   * - detailed placement, wire length (HPWL)
+     - 379,723 um
+     - 476,644 um
+   * - global route
+     - 16 extra iterations, 521,346 um, overflow 0
+     - 50 extra iterations, 776,367 um, overflow 21
+
+A sum of half-perimeters by driving module put the growth all over the slice
+(input buffers +10,437 um, wire buffers +16,069 um, output controllers
++7,284 um, egress +4,795 um, slots +6,200 um), and the collar copies sat far
+from their memories: collar 2's select at x 110.9 um (memory 2 spans 61.5
+to 78.2 um), collar 7's at 134.7 um (memory 7 spans 191.6 to 208.3 um).
+
+Two global placements of 07cf33c, each with one of the changes taken back,
+told them apart (HPWL of the last global placement iteration, in database
+units):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - HPWL
+     - Setup at SS
+   * - ``make signoff 7`` (ef26dcb)
+     - 318.1 M
+     - -97.8 ps
+   * - 07cf33c
+     - 364.3 M
+     - -239.6 ps
+   * - 07cf33c without the collar copies
+     - 326.5 M
+     - -245.3 ps
+   * - 07cf33c without the ``test_si`` exception
+     - 362.5 M
+     - -73.5 ps
+
+Two global routes on this run's clock tree reached no overflow, one with
+the M2 and M3 adjustment at 0.20 (50 extra iterations, 750,470 um) and one
+with M4 and M5 at 0.05 (49, 752,536 um), but read -1,035.5 ps and
+-1,073.6 ps of setup before repair, against -123.8 ps in ``make signoff 7``.
+Both were stopped in the repair.
+
+Fix
+---
+
+Both changes were taken back (commit 5cf12ac), so the slice is again the
+design that ``make signoff 7`` signed off, and ``make signoff 9`` runs it.
+The collar copies were to lift the memory slack of the memory test's select
+(31.0 ps against the specification's 50 in ``make signoff 7``), which
+therefore stays open. Copies that stay beside their memories need a
+placement that keeps them there, which was not tried.
