@@ -50,45 +50,57 @@ The placement, not the router, had changed. Against ``make signoff 7``
 
 A sum of half-perimeters by driving module put the growth all over the slice
 (input buffers +10,437 um, wire buffers +16,069 um, output controllers
-+7,284 um, egress +4,795 um, slots +6,200 um), and the collar copies sat far
-from their memories: collar 2's select at x 110.9 um (memory 2 spans 61.5
-to 78.2 um), collar 7's at 134.7 um (memory 7 spans 191.6 to 208.3 um).
++7,284 um, egress +4,795 um, slots +6,200 um).
 
-Two global placements of 07cf33c, each with one of the changes taken back,
-told them apart (HPWL of the last global placement iteration, in database
-units):
+Three more placements of the slice tell the two changes apart. The collar
+copies alone are the trial of commit 9ad371a from the session before. The
+``test_si`` exception alone is 07cf33c with the collar files of ef26dcb,
+placed globally only.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice
-     - HPWL
-     - Setup at SS
-   * - ``make signoff 7`` (ef26dcb)
-     - 318.1 M
+     - Global placement, setup at SS
+     - Detailed placement, HPWL
+     - Global route
+   * - ``make signoff 7``: neither change
      - -97.8 ps
-   * - 07cf33c
-     - 364.3 M
-     - -239.6 ps
-   * - 07cf33c without the collar copies
-     - 326.5 M
-     - -245.3 ps
-   * - 07cf33c without the ``test_si`` exception
-     - 362.5 M
+     - 379,723 um
+     - 16 extra iterations, 521,346 um
+   * - collar copies alone
      - -73.5 ps
+     - 388,260 um
+     - 18 extra iterations, 536,274 um
+   * - ``test_si`` exception alone
+     - -245.3 ps
+     - not placed
+     - not routed
+   * - ``make signoff 8``: both
+     - -239.6 ps
+     - 476,644 um
+     - stopped, overflow 21
+
+So the ``test_si`` exception, which only drops setup checks from ten input
+pins, changed the timing-driven global placement, and with it the whole
+slice. How it did so was not found. The collar copies alone placed and
+routed globally like ``make signoff 7``, and the repair after global routing
+left -28.8 ps at SS on 7 endpoints.
 
 Two global routes on this run's clock tree reached no overflow, one with
 the M2 and M3 adjustment at 0.20 (50 extra iterations, 750,470 um) and one
 with M4 and M5 at 0.05 (49, 752,536 um), but read -1,035.5 ps and
 -1,073.6 ps of setup before repair, against -123.8 ps in ``make signoff 7``.
-Both were stopped in the repair.
+Both were stopped in the repair. Neither setting is in the flow.
 
 Fix
 ---
 
-Both changes were taken back (commit 5cf12ac), so the slice is again the
-design that ``make signoff 7`` signed off, and ``make signoff 9`` runs it.
-The collar copies were to lift the memory slack of the memory test's select
-(31.0 ps against the specification's 50 in ``make signoff 7``), which
-therefore stays open. Copies that stay beside their memories need a
-placement that keeps them there, which was not tried.
+The slice's ``test_si`` exception is taken back, and the slice keeps the
+setup check from ``test_si`` as before (plan, section Timing exceptions).
+Two clean-checkout runs followed side by side: ``make signoff 9`` on commit
+5cf12ac, where the collar copies were taken back too (read at first as the
+cause, from the global placement's wire length alone), and ``make signoff
+10`` on commit 24cfdba, which keeps the copies for the memory slack of the
+memory test's select (31.0 ps against the specification's 50 in ``make
+signoff 7``).

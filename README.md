@@ -53,12 +53,10 @@ lock check not applicable because that clone stood apart from the locked
 limits (`signoff lock` in the same clone passed). The top's run had passed
 every check that had reported when this was written. The own check of
 memory slack read 31.0 ps on memory 6, again from the mux select, and the
-flow's own final report read -3.0 ps on `test_si[9]`. Two changes that
-followed it, a copy of the select in each collar and no setup check from
-`test_si` in the slice, were taken back: with the copies the slice's placed
-wire length grew from 379,723 to 476,644 um, and its global route stopped
-with 21 overflows (run record `make_signoff_8`). The slice is again the design
-of `make signoff 7`.
+flow's own final report read -3.0 ps on `test_si[9]`. Of the two changes
+that followed it, the slice's exception for `test_si` was taken back: with it
+the slice's placed wire length grew from 379,723 to 476,644 um, and its
+global route stopped with 21 overflows (run record `make_signoff_8`).
 
 Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
 1.1's layouts and is not signed off: its route stage, which routes every
