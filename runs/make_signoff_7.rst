@@ -76,6 +76,9 @@ A trial of the collar change, the slice from synthesis on a clone of commit
 9ad371a, read -71.4 ps before the clock tree's repair where make signoff 7
 read -130.7 ps.
 
+The ``test_si`` change was taken back after ``make signoff 8``, whose slice
+it had spoiled (run record ``make_signoff_8``).
+
 Top
 ---
 
