@@ -3,11 +3,15 @@ module talc_slice_collar (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         bist_active,
+  // Slice pins, registered here
+  input  logic         bist_active_pin,
+  input  logic [1:0]   bist_pattern_pin,
+  input  logic         bist_address_pin,
+
+  // Slice input registers
   input  logic         bist_valid,
   input  logic         bist_write,
   input  logic [7:0]   bist_address,
-  input  logic [1:0]   bist_pattern,
   input  logic         bist_check,
   input  logic         bist_clear,
 
@@ -25,12 +29,30 @@ module talc_slice_collar (
   output logic         fail
 );
 
-  // Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0]))
+  // Select and pattern bits, one copy in each collar
+  // Each collar registers the mux select and the two pattern bits from the slice's pins at the edge of the
+  // slice's own input registers, so the values are those of the shared registers but reach their 64 to 138
+  // mux cells from beside this memory. From one register at the pin edge, the select took 672 ps to memory 7
+  // after routing (make signoff 6). Synthesis would merge the eight equal copies, hence keep.
+  // Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0])).
+  logic bist_active;
   logic even_bit;
   logic odd_bit;
 
-  assign even_bit = bist_pattern[0] ^ (bist_pattern[1] & bist_address[0]);
-  assign odd_bit = bist_pattern[0] ^ (bist_pattern[1] & !bist_address[0]);
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_active_pin;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    even_bit <= bist_pattern_pin[0] ^ (bist_pattern_pin[1] & bist_address_pin);
+    odd_bit <= bist_pattern_pin[0] ^ (bist_pattern_pin[1] & !bist_address_pin);
+  end
 
   // Input mux
   always_comb begin
