@@ -34,7 +34,13 @@ throughput there depends on the depth (plan, section Open weaknesses, and the
 failing case ``long_packet_queue``).
 
 Release 1.3 is not signed off yet. ``make signoff`` builds it as it built
-release 1.1, with ``--record`` at both levels.
+release 1.1, with ``--record`` at both levels. On commit 6dfb0be (run record
+``make_signoff_9``) the slice gave SIGNOFF PASS with 28 checks, every own
+check passed but memory slack (31.0 ps against 50), and the top's sign-off
+run had passed 25 checks when recorded, without its design-rule check,
+mutants and verdict. Commit fd8d068 adds to the slice a copy of the memory
+test's select and pattern bits in each collar, for the memory slack (run
+record ``make_signoff_10``, not ended).
 
 Release 1.2, not signed off
 ---------------------------

@@ -393,3 +393,26 @@ view, so they are estimates.
      - 21 (stopped); trials 0
      - not routed
      - 476,644 um placed wire length (379,723 in ``make_signoff_7``)
+   * - ``make_signoff_9``
+     - ``make signoff`` on a clean checkout of 6dfb0be (``make_signoff_7``'s
+       design): slice SIGNOFF PASS with its lock check; every own check but
+       memory slack (31.0 ps against 50); the top's run not ended when
+       recorded
+     - slice +1.4 (sign-off), top +23.4 after its ECO rounds; flat +5.4
+     - 0 at sign-off
+     - slice +6.4 (sign-off), top +7.0 after its ECO rounds; flat +7.0 at FF
+     - 0
+     - slice 1 router marker, cleared by the routing ECO; top 0
+     - 32,825 slice cells after synthesis; 36,049 placed in the slice and
+       15,830 at the top; slice utilization 54.4%
+   * - ``make_signoff_10``
+     - ``make signoff`` on a clean checkout of fd8d068 (a copy of the memory
+       test's select and pattern bits in each collar); in the slice's
+       routing ECO when recorded
+     - slice -28.8 after the repair at global route, -68.3 after routing
+       before the routing ECO (with the memory margin)
+     - not reached
+     - not reached
+     - 0
+     - slice 2 router markers after 3 h 15 min of detailed route
+     - 388,260 um placed wire length (379,723 in ``make_signoff_9``)

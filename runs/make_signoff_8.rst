@@ -99,8 +99,10 @@ Fix
 The slice's ``test_si`` exception is taken back, and the slice keeps the
 setup check from ``test_si`` as before (plan, section Timing exceptions).
 Two clean-checkout runs followed side by side: ``make signoff 9`` on commit
-5cf12ac, where the collar copies were taken back too (read at first as the
-cause, from the global placement's wire length alone), and ``make signoff
-10`` on commit 24cfdba, which keeps the copies for the memory slack of the
-memory test's select (31.0 ps against the specification's 50 in ``make
-signoff 7``).
+6dfb0be, whose design is that of ``make signoff 7`` (the collar copies were
+taken back too, read at first as the cause from the global placement's wire
+length alone), and ``make signoff 10`` on commit fd8d068, which keeps the
+copies for the memory slack of the memory test's select (31.0 ps against the
+specification's 50 in ``make signoff 7``). A first start of both, on commits
+with the same design, stopped with its machine in the slice's detailed
+routing.

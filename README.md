@@ -9,105 +9,85 @@ whose RTP timestamp matches, and rewrites sequence numbers and timestamps so
 that the receiver sees one continuous stream. It is built for ASAP7 at
 1.125 GHz with memory BIST and scan.
 
-![Top level routed: four slices around the spine](runs/talc_fas_route.png)
+![Top level routed: four slices around the spine](runs/make_signoff_9_top_route.png)
 
-The routed top level of release 1.1 (`make signoff 5`): the four slices, the
-west pair mirrored, with the spine between them.
+The routed top level of release 1.3's design (`make signoff 9`): the four
+slices, the west pair mirrored, with the spine between them.
 
 ## Status
 
 Release 1.1 is commit aad9961. A clean checkout of it went through `make
 signoff` in one piece (`make signoff 5`), and the installed `signoff`
-command, which is the project's sign-off, gave SIGNOFF PASS at both levels:
-`talc_slice` with 28 checks passed and `talc_fas` with 29, its check of the
-slice's verdict included. Every one of the project's own checks passed on the
-same data, flat timing and the flat clock tree of both levels included.
-doc/release.rst names what the release holds and how to rebuild it. The
-figures below are release 1.1's.
+command, which is the project's sign-off, gave SIGNOFF PASS at both levels
+(`talc_slice` 28 checks, `talc_fas` 29), with every one of the project's own
+checks passed on the same data. doc/release.rst names what the release holds
+and how to rebuild it.
 
-Release 1.3 is under way in `rtl/` and is not signed off yet. It is release
-1.1's design with the read-only register `CUTOVER_TIMESTAMP` at offset `0x2C`
-of each output (interface specification, section Cutover timestamp) and
-eight repairs, each with a bench case that failed before it (verification
-plan, section Design failures): a forced cutover that sent its frame start
-twice, a search that missed a frame start stored before it started,
-takeovers that never came during bursts of short packets, wrong words after
-a return into a slot still being read, committed packets lost to a memory
-test, one grant per six cycles for a single slice, `BIST_STATUS` showing pass
-before done, and the main reset's assertion sampled as data by the register
-port. One fault of the same kind is open: packets behind a long packet of
-one output are dropped for a full descriptor queue, so throughput there
-depends on the depth (plan, section Open weaknesses). Its case,
+Release 1.3 is release 1.1's design with the read-only register
+`CUTOVER_TIMESTAMP` at offset `0x2C` of each output (interface
+specification, section Cutover timestamp) and eight repairs, each with a
+bench case in a default run that failed before it (verification plan,
+section Design failures). It is not signed off. `make signoff 9`, on a clean
+checkout of commit 6dfb0be, gave:
+
+- `talc_slice`: SIGNOFF PASS, 28 checks passed, setup +1.4 ps at SS, hold
+  +6.4 ps at FF;
+- `talc_fas`: the flow met timing (+23.4 ps at SS, +7.0 ps at FF), and its
+  sign-off run had passed 25 checks, slack (51 of 51) among them, when this
+  was written; its design-rule check, mutants and verdict had not come out,
+  and the run did not end within the session that ran it;
+- the project's own checks: scan shift, X propagation, SLVT share, clock
+  tree, flat timing in every mode and corner, and outline passed; memory
+  slack failed, 31.0 ps at `u_memory6` against the specification's 50 ps,
+  from the memory test's mux select (open item in `signoff/pending`).
+
+Commit fd8d068, in `rtl/` now, gives each memory collar its own registered
+copy of that select and the pattern bits, to lift the memory slack. `make
+signoff 10` builds it on a clean checkout; its record holds what it had
+reached. Until it signs off, `rtl/` is ahead of the layout of `make signoff
+9` by that change alone.
+
+One fault of the same kind as the repairs is open: packets behind a long
+packet of one output are dropped for a full descriptor queue, so throughput
+there depends on the depth (plan, section Open weaknesses). Its case,
 `long_packet_queue`, fails and is left out of the default runs (verification
-plan, section Known misses). A pool of descriptors that repairs it passed the
-bench but took the slice to 58.2% utilization against the specification's 52%
-(run record `descriptor_pool_1`). `make signoff` builds
-both levels anew from `rtl/`. Its first run on release 1.2's RTL (`make
-signoff 6`) stopped in the slice's routing ECO on a pin without an access
-point, and with that ECO retried the memory test's mux select left memory 7
-at 35.0 ps of setup slack against 50. The ECO now retries in a new session,
-and every repair stage of the slice works to the memory margin. The second
-run (`make signoff 7`, commit ef26dcb, release 1.3's RTL) gave SIGNOFF PASS
-for `talc_slice` (27 checks passed, setup +1.4 ps, hold +6.4 ps), with its
-lock check not applicable because that clone stood apart from the locked
-limits (`signoff lock` in the same clone passed). The top's run had passed
-every check that had reported when this was written. The own check of
-memory slack read 31.0 ps on memory 6, again from the mux select, and the
-flow's own final report read -3.0 ps on `test_si[9]`. Of the two changes
-that followed it, the slice's exception for `test_si` was taken back: with it
-the slice's placed wire length grew from 379,723 to 476,644 um, and its
-global route stopped with 21 overflows (run record `make_signoff_8`).
+plan, section Known misses). A pool of descriptors that repairs it passed
+the bench but took the slice to 58.2% utilization against the
+specification's 52% (run record `descriptor_pool_1`).
 
 Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
-1.1's layouts and is not signed off: its route stage, which routes every
-start signal net again, left markers under a supply strap pair, missed setup
-after routing and moved the slice's views (run record `release_1_2_eco_3`).
+1.1's layouts and is not signed off (run record `release_1_2_eco_3`).
 Release 1.3 takes the register in a new implementation instead. The ECO's
 patches and scripts stay in the tree outside the build and CI (`eco/`,
 `flow/eco.mk`, `flow/eco_views.mk`, `flow/eco/`, the `eco_*` and
 `compare_views.py` scripts, `signoff/*_eco*.toml` and `designs/*_eco.json`),
 and `make signoff` runs them at commit 9e5d1ab.
 
-Release 1.0 (`make signoff 3`) had signed off each level but missed three
-of the project's own checks at the boundary between the levels. Release 1.1
-fixes them at their causes (plan, sections Slice ports and timing, Clocks,
-Timing exceptions and Repair margins):
-
-- every slice input drives one buffer beside its pin, so that the slice's
-  timing view no longer counts a long wire behind a pin twice (flat hold at
-  FF had read -13.2 ps on the BIST address into two slices);
-- the spine's clock delay is chosen by the skew at SS and FF together (flat
-  skew at FF had read 115.0 ps against 100 ps);
-- the top's repair adds to checks captured inside a slice the 5% derate that
-  the slice's timing view leaves out;
-- `test_si` has no setup check in func and mbist at the top, where it is
-  ignored (flat setup had read -2.8 ps), and the top's sign-off
-  configuration lists the pins that feed the slices as a static crossing.
-
 ## Targets
 
-Figures come from `make signoff 5` unless a row names another run. Records
-are in `runs/`.
+Release 1.1's figures come from `make signoff 5`, and those of release 1.3's
+design from `make signoff 9`, whose top-level sign-off run had not ended
+(Status). Records are in `runs/`.
 
-| Target (specification) | Bound | Measured | Run |
+| Target (specification) | Bound | Release 1.1 (`make signoff 5`) | Release 1.3's design (`make signoff 9`) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice +13.5 ps, top +53.1 ps (`out_ready` to an egress data register); flat +13.5 ps, inside the slices | `make signoff 5` |
-| Hold at FF | >= 0 with 8 ps uncertainty | slice +4.2 ps, top +5.1 ps; flat +4.2 ps, inside the slices | `make signoff 5` |
-| Ingress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
-| Egress throughput | >= 144 Gb/s | 144.14 Gb/s | bench `workload` |
-| Ingress port to SRAM write | <= 8 cycles | 6 | bench `workload` |
-| SRAM read to egress port | <= 9 cycles | 8 | bench `workload` |
-| Memory BIST on a netlist | <= 20,000 cycles | 5,179 in the bench; the memory test passes on the synthesised and final netlists of both levels (gatesim, 24 of 24 each) | `make signoff 5` |
-| Clock insertion, both levels | <= 595 ps | 502.7 ps late at SS, 348.8 ps at FF | `make signoff 5` |
-| Clock skew, both levels | <= 100 ps | 54.7 ps at SS, 66.3 ps at FF | `make signoff 5` |
-| Slice utilization | 52% | 53.5% with memories | `make signoff 5` |
-| Channels between slices | <= 12 um | 11.61 um | `make signoff 5` |
-| Die area (outline at freeze) | slice <= 31,200 um2, top <= 155,000 um2 | slice 30,098 um2, top 149,410 um2 | `make signoff 5` |
-| SLVT share | <= 32% | slice 7.9%, top 18.5% | `make signoff 5` |
-| Static IR drop, per rail | <= 2.5% (1.0 slice, 1.5 top) | slice 0.52% VDD, 0.44% VSS; top 0.82% VDD, 1.10% VSS; sum 1.34% VDD, 1.54% VSS | `make signoff 5` |
-| SRAM path setup slack | >= 50 ps | 77.8 ps (estimate: typical-only SRAM view) | `make signoff 5` |
-| Scan chain length | <= 700 flops | slice 488 to 489, spine 420 to 421 and 85 | `make signoff 5` |
-| Cells as placed (estimate about 106,000) | none set | 154,858: each slice 34,653 against 23,000 planned, the top 16,246 against 14,000. The plan, section Sizing, gives the revised estimate by unit | `make signoff 5` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps, WNS >= 0 | slice +13.5 ps, top +53.1 ps; flat +13.5 ps, inside the slices | slice +1.4 ps (sign-off), top +23.4 ps (flow); flat +5.4 ps inside the slices, +49.5 ps at the top (`out_ready` to an egress data register) |
+| Hold at FF | >= 0 with 8 ps uncertainty | slice +4.2 ps, top +5.1 ps; flat +4.2 ps, inside the slices | slice +6.4 ps (sign-off), top +7.0 ps (flow); flat +10.3 ps inside the slices, +7.0 ps at the top |
+| Ingress throughput | >= 144 Gb/s | 144.14 Gb/s (bench `workload`) | 144.14 Gb/s |
+| Egress throughput | >= 144 Gb/s | 144.14 Gb/s (bench `workload`) | 144.14 Gb/s |
+| Ingress port to SRAM write | <= 8 cycles | 6 (bench `workload`) | 6 |
+| SRAM read to egress port | <= 9 cycles | 8 (bench `workload`) | 8 |
+| Memory BIST on a netlist | <= 20,000 cycles | 5,179 in the bench; passes on the synthesised and final netlists of both levels (gatesim, 24 of 24 each) | 5,231 in the bench; gatesim 24 of 24 at both levels |
+| Clock insertion, both levels | <= 595 ps | 502.7 ps late at SS, 348.8 ps at FF | 525.5 ps late at SS, 353.0 ps at FF |
+| Clock skew, both levels | <= 100 ps | 54.7 ps at SS, 66.3 ps at FF | 55.5 ps at SS, 54.5 ps at FF |
+| Slice utilization | 52% | 53.5% with memories | 54.4% with memories |
+| Channels between slices | <= 12 um | 11.61 um | not read in this run; the outline is release 1.1's |
+| Die area (outline at freeze) | slice <= 31,200 um2, top <= 155,000 um2 | slice 30,098 um2, top 149,410 um2 | slice 30,098 um2, top 149,410 um2 |
+| SLVT share | <= 32% | slice 7.9%, top 18.5% | slice 10.8%, top 19.1% |
+| Static IR drop, per rail | <= 2.5% (1.0 slice, 1.5 top) | slice 0.52% VDD, 0.44% VSS; top 0.82% VDD, 1.10% VSS; sum 1.34% VDD, 1.54% VSS | slice 0.34% VDD, 0.38% VSS; top 0.83% VDD, 1.13% VSS; sum 1.17% VDD, 1.51% VSS |
+| SRAM path setup slack | >= 50 ps | 77.8 ps (estimate: typical-only SRAM view) | **missed**: 31.0 ps at `u_memory6`, 35.5 ps at `u_memory7` (same estimate) |
+| Scan chain length | <= 700 flops | slice 488 to 489, spine 420 to 421 and 85 | slice 497, spine 420 to 421 and 87 |
+| Cells as placed (estimate about 106,000) | none set | 154,858: each slice 34,653 against 23,000 planned, the top 16,246 against 14,000. The plan, section Sizing, gives the revised estimate by unit | 160,026: each slice 36,049, the top 15,830 |
 
 The top counts each slice at 49.9 mW in its drop analysis, as the
 specification's 4 mW a memory gives. With each slice at its own run's
@@ -123,7 +103,8 @@ are `runs/talc_fas_drop_VDD.png` and `runs/talc_fas_drop_VSS.png`.
 | top | 478.28 x 312.39 (149,410 um2) | 477.74 x 311.85 (148,983 um2) | 16,246 and 4 slices |
 | both levels | | | 154,858 and 32 memories |
 
-From the outline check of `make signoff 5`.
+From the outline check of `make signoff 5`. That of `make signoff 9` read
+the same die and core, with 36,049 cells in the slice and 15,830 at the top.
 
 ## RTL freeze
 
@@ -145,6 +126,12 @@ its repair in the verification plan, section Design failures. The mutant
 draws of release 1.1 caught 29 of 30 at both levels (19 of 20 control), and
 the second top-level draw 28 of 30 and 19 of 20. The verification plan
 explains each survivor.
+
+One change since has no failing test as its reason, since it keeps the
+function: the collars' own copies of the memory test's select and pattern
+bits (commit fd8d068), made for the memory slack that the project's own
+check measured. The bench, coverage and mutant draws of CI passed on it
+unchanged.
 
 ## Hand-off
 
