@@ -53,7 +53,7 @@ A sum of half-perimeters by driving module put the growth all over the slice
 +7,284 um, egress +4,795 um, slots +6,200 um).
 
 Three more placements of the slice tell the two changes apart. The collar
-copies alone are the trial of commit 9ad371a, the slice from synthesis. The
+copies alone are the trial of commit 9ad371a, the slice from synthesis to global route. The
 ``test_si`` exception alone is 07cf33c with the collar files of ef26dcb,
 placed globally only.
 
