@@ -407,12 +407,14 @@ view, so they are estimates.
        15,830 at the top; slice utilization 54.4%
    * - ``make_signoff_10``
      - ``make signoff`` on a clean checkout of fd8d068 (a copy of the memory
-       test's select and pattern bits in each collar); in the slice's
-       routing ECO when recorded
-     - slice -28.8 after the repair at global route, -68.3 after routing
-       before the routing ECO (with the memory margin)
-     - not reached
-     - not reached
+       test's select and pattern bits in each collar); the slice to its
+       final database when recorded; memory slack 60.4 ps (own check on the
+       flow's parasitics), but the collars' pattern bits from ``bist_addr[0]``
+       miss setup
+     - slice -20.9 in the flow's final report, on collar ``odd_bit`` flops
+     - -78.3
+     - slice +5.5 in the flow's final report
      - 0
-     - slice 2 router markers after 3 h 15 min of detailed route
+     - slice 1 router marker left after the routing ECO, beside
+       ``u_memory3``
      - 388,260 um placed wire length (379,723 in ``make_signoff_9``)

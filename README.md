@@ -43,9 +43,12 @@ checkout of commit 6dfb0be, gave:
 
 Commit fd8d068, in `rtl/` now, gives each memory collar its own registered
 copy of that select and the pattern bits, to lift the memory slack. `make
-signoff 10` builds it on a clean checkout; its record holds what it had
-reached. Until it signs off, `rtl/` is ahead of the layout of `make signoff
-9` by that change alone.
+signoff 10` built it on a clean checkout to the slice's final database: the
+memory paths read 60.4 ps or more (own check on the flow's parasitics), but
+the collars' pattern bits, formed from the pin `bist_addr[0]` before their
+registers, missed setup by 20.9 ps in the flow's final report, and one
+router marker was left beside a memory. `rtl/` is ahead of the layout of
+`make signoff 9` by that change alone, and the change is not signed off.
 
 One fault of the same kind as the repairs is open: packets behind a long
 packet of one output are dropped for a full descriptor queue, so throughput
