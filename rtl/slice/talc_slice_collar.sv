@@ -30,14 +30,18 @@ module talc_slice_collar (
 );
 
   // Select and pattern bits, one copy in each collar
-  // Each collar registers the mux select and the two pattern bits from the slice's pins at the edge of the
-  // slice's own input registers, so the values are those of the shared registers but reach their 64 to 138
-  // mux cells from beside this memory. From one register at the pin edge, the select took 672 ps to memory 7
-  // after routing (make signoff 6). Synthesis would merge the eight equal copies, hence keep.
-  // Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0])).
-  logic bist_active;
-  logic even_bit;
-  logic odd_bit;
+  // Each collar registers the mux select, the two pattern bits and address bit 0 from the slice's pins at the
+  // edge of the slice's own input registers, so the values are those of the shared registers but reach their
+  // 64 to 138 mux cells from beside this memory. From one register at the pin edge, the select took 672 ps to
+  // memory 7 after routing (make signoff 6). The pattern gates stay behind the flops, so that a pin reaches a
+  // collar flop through wire and buffers alone: formed before the flops from bist_addr[0], the odd bit missed
+  // setup by 20.9 ps in collars 3 to 7 (make signoff 10). Synthesis would merge the eight equal copies, hence
+  // keep. Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0])).
+  logic       bist_active;
+  logic [1:0] pattern;
+  logic       address_bit;
+  logic       even_bit;
+  logic       odd_bit;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -50,9 +54,12 @@ module talc_slice_collar (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    even_bit <= bist_pattern_pin[0] ^ (bist_pattern_pin[1] & bist_address_pin);
-    odd_bit <= bist_pattern_pin[0] ^ (bist_pattern_pin[1] & !bist_address_pin);
+    pattern <= bist_pattern_pin;
+    address_bit <= bist_address_pin;
   end
+
+  assign even_bit = pattern[0] ^ (pattern[1] & address_bit);
+  assign odd_bit = pattern[0] ^ (pattern[1] & !address_bit);
 
   // Input mux
   always_comb begin
