@@ -42,6 +42,8 @@ mutants and verdict. Commit fd8d068 adds to the slice a copy of the memory
 test's select and pattern bits in each collar, for the memory slack: its
 memory paths read 60.4 ps or more, but the collars' pattern bits missed
 setup from the pin ``bist_addr[0]`` (run record ``make_signoff_10``).
+Commit 5d6dadc forms the pattern bits behind the collar flops, and is not
+laid out yet.
 
 Release 1.2, not signed off
 ---------------------------

@@ -114,9 +114,10 @@ gate in front of the flop:
    gen_collar[3].u_collar.odd_bit$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1112.15 1118.40   -6.25 (VIOLATED)
 
 With these 21 ps and the marker beside memory 3, the slice can't be
-expected to pass sign-off from this run. The next change keeps the pattern
+expected to pass sign-off from this run. Commit 5d6dadc keeps the pattern
 gate behind the register: each collar registers the address bit and the
 pattern bits as they come from the pins and forms the odd and even bits
 after its flops, so that a pin reaches a collar flop through wire and
-buffers alone.
+buffers alone, as ``bist_active`` does, whose copies were not among the
+failing endpoints.
 

@@ -47,8 +47,10 @@ signoff 10` built it on a clean checkout to the slice's final database: the
 memory paths read 60.4 ps or more (own check on the flow's parasitics), but
 the collars' pattern bits, formed from the pin `bist_addr[0]` before their
 registers, missed setup by 20.9 ps in the flow's final report, and one
-router marker was left beside a memory. `rtl/` is ahead of the layout of
-`make signoff 9` by that change alone, and the change is not signed off.
+router marker was left beside a memory. Commit 5d6dadc therefore registers
+address bit 0 and the pattern bits in each collar as they come from the pins
+and forms the pattern behind the flops; it is not laid out yet. `rtl/` is
+ahead of the layout of `make signoff 9` by these two collar changes alone.
 
 One fault of the same kind as the repairs is open: packets behind a long
 packet of one output are dropped for a full descriptor queue, so throughput
@@ -132,9 +134,9 @@ explains each survivor.
 
 One change since has no failing test as its reason, since it keeps the
 function: the collars' own copies of the memory test's select and pattern
-bits (commit fd8d068), made for the memory slack that the project's own
-check measured. The bench, coverage and mutant draws of CI passed on it
-unchanged.
+bits (commits fd8d068 and 5d6dadc), made for the memory slack that the
+project's own check measured. The bench, coverage and mutant draws of CI
+passed on fd8d068 unchanged.
 
 ## Hand-off
 
