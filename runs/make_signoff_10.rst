@@ -118,6 +118,5 @@ expected to pass sign-off from this run. Commit 5d6dadc keeps the pattern
 gate behind the register: each collar registers the address bit and the
 pattern bits as they come from the pins and forms the odd and even bits
 after its flops, so that a pin reaches a collar flop through wire and
-buffers alone, as ``bist_active`` does, whose copies were not among the
-failing endpoints.
+buffers alone, as it already did for the copies of ``bist_active``.
 
