@@ -76,14 +76,13 @@ no marker, and after its three ECO rounds it read +23.4 ps of setup at SS and
 +7.0 ps of hold at FF, as in ``make signoff 7``. The routed top is
 ``make_signoff_9_top_route.png``.
 
-Its sign-off run had passed 25 checks when this record was written: lock,
+Its sign-off run had passed 26 checks when this record was written: lock,
 size, structure, design, equiv, crossings (9 of 9), placement, lvs,
 parasitics, electrical, slack (51 of 51), corners, power, constrained,
 clocks, exceptions, sdc, rtl, routing, coverage, bench (16 of 16), grid,
-macros, ir and gatesim (24 of 24). The design-rule check was still running
-over 308 windows of the layout, five at a time, with the mutants beside it,
-and the verdict had not come out. It had checked 49 windows in its first
-40 minutes; at that pace it needs some four hours.
+macros, ir, gatesim (24 of 24) and mutants. The design-rule check was still
+running over 308 windows of the layout, five at a time, and the verdict had
+not come out. It had checked 165 of the windows in its first 74 minutes.
 
 Static IR drop from the sign-off runs: slice 0.34% on VDD and 0.38% on VSS,
 top 0.83% and 1.13%.

@@ -33,9 +33,9 @@ checkout of commit 6dfb0be, gave:
 - `talc_slice`: SIGNOFF PASS, 28 checks passed, setup +1.4 ps at SS, hold
   +6.4 ps at FF;
 - `talc_fas`: the flow met timing (+23.4 ps at SS, +7.0 ps at FF), and its
-  sign-off run had passed 25 checks, slack (51 of 51) among them, when this
-  was written; its design-rule check, mutants and verdict had not come
-  out;
+  sign-off run had passed 26 checks, slack (51 of 51) and mutants among
+  them, when this was written; its design-rule check and verdict had not
+  come out;
 - the project's own checks: scan shift, X propagation, SLVT share, clock
   tree, flat timing in every mode and corner, and outline passed; memory
   slack failed, 31.0 ps at `u_memory6` against the specification's 50 ps,
