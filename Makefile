@@ -4,6 +4,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 5
+# The top's run has the machine to itself, and its design-rule check is most of it
+TOP_SIGNOFF_CORES ?= 10
 
 .PHONY: ci ci-function-top ci-function-slice ci-slice ci-top signoff clean
 
@@ -44,7 +46,7 @@ signoff:
 	$(MAKE) top-final || status=1; \
 	wait $$slice_run || status=1; \
 	cat build/signoff/talc_slice.log; \
-	signoff run signoff/talc_fas.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/talc_fas.toml -j $(TOP_SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) drop-maps || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; \

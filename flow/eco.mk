@@ -43,7 +43,7 @@ ECO_LIBERTY   := $(foreach file,$(sort $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asa
 # The stages run without address randomisation. The global placer's result hangs on the order of pointers: two
 # clean-checkout runs of one patch stage gave two placements (setup after repair +11.2 and +6.6 ps), with one
 # thread too, and two runs under setarch -R gave the same database byte for byte (record release_1_2_eco_3).
-eco_slice_stage = BUILD_DIR=$(ECO_SLICE) setarch $$(uname -m) -R openroad -no_init -exit $(1) > $(2) 2>&1 \
+eco_slice_stage = BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=4 setarch $$(uname -m) -R openroad -no_init -exit $(1) > $(2) 2>&1 \
   || (tail -25 $(2); exit 1)
 
 .PHONY: eco-slice eco-slice-views eco-top eco-final

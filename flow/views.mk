@@ -6,7 +6,7 @@ VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func mbist scan_shift
 VIEWS_FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-# The stages take 4 threads. Views build side by side under make -j on a shared machine, so each takes 2.
+# The stages take 8 threads. Views build side by side under make -j on a shared machine, so each takes 2.
 VIEWS_THREADS = 2
 VIEWS_OPENROAD = QT_QPA_PLATFORM=offscreen VIEWS_THREADS=$(VIEWS_THREADS) openroad -exit -no_init -threads $(VIEWS_THREADS)
 

@@ -1,6 +1,8 @@
 # Session setup for the stage scripts of every level
 
-set_thread_count 4
+# Threads of a stage. A placement follows the thread count, so it is pinned: 8 for the flows of release 1.3,
+# and 4 for the ECO flow of release 1.2, whose records were made at 4.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 

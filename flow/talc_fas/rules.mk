@@ -7,12 +7,12 @@ FAS_SLICE_DB ?= $(FAS_SLICE_BUILD)/5_place.odb
 FAS_SLICE_SDC ?= flow/talc_slice/func.sdc
 FAS_RTL ?= $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/spine/*.sv rtl/talc_fas.sv)
 
-FAS_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4
+FAS_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 8
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin.
 FAS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FAS_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/talc_fas/config.mk \
-  WORK_HOME=$(abspath $(FAS_BUILD))/orfs NUM_CORES=4 "DONT_USE_CELLS=$(FAS_DONT_USE)" \
+  WORK_HOME=$(abspath $(FAS_BUILD))/orfs NUM_CORES=8 "DONT_USE_CELLS=$(FAS_DONT_USE)" \
   "VERILOG_FILES=$(abspath $(FAS_RTL))"
 FAS_YOSYS_NETLIST = $(abspath $(FAS_BUILD))/orfs/results/asap7/talc_fas/base/1_2_yosys.v
 FAS_SYNTH_STAT = $(abspath $(FAS_BUILD))/orfs/reports/asap7/talc_fas/base/synth_stat.txt

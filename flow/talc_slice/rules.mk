@@ -26,7 +26,7 @@ slice-place: $(SLICE_BUILD)/5_place.odb
 $(SLICE_BUILD)/1_synth.odb: $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/func.sdc
 	mkdir -p $(SLICE_BUILD)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) \
-	  WORK_HOME=$(abspath $(SLICE_BUILD))/orfs NUM_CORES=4 \
+	  WORK_HOME=$(abspath $(SLICE_BUILD))/orfs NUM_CORES=8 \
 	  "DONT_USE_CELLS=$(SLICE_DONT_USE)" synth > $(SLICE_BUILD)/1_synth.log 2>&1 \
 	  || (tail -25 $(SLICE_BUILD)/1_synth.log; exit 1)
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_BUILD)/1_synth.v
