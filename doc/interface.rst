@@ -636,7 +636,8 @@ Memory test
 
 A write of ``BIST_CONTROL`` with bit 0 set starts a test of all 32 memories.
 The datapath is held first: ``in_ready`` falls at the next packet boundary,
-and shortly after that the outputs commit to no more packets. Each slice then
+and once the egress has sent the packets that it has granted, the outputs
+commit to no more packets. Each slice then
 clears its stored packets and each output's current source, keeps the rest of
 its configuration (pending sources, offsets, wait limits) and clears ``arm``
 and ``force``. The packets that the outputs have committed to are not stored
