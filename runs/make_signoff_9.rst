@@ -84,6 +84,20 @@ macros, ir, gatesim (24 of 24) and mutants. The design-rule check was still
 running over 308 windows of the layout, five at a time, and the verdict had
 not come out. It had checked 165 of the windows in its first 74 minutes.
 
+The design-rule check was then run alone on the same build, after the whole
+run had stopped, with ``signoff run signoff/talc_fas.toml --only drc -j 6``
+and an output folder of its own. It passed, 3 of 3 items, in 4,718 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4718 s
+           note: the deck ran on 308 of the die's 1536 windows; --seed draws others
+           note: 309467 markers lie in 23 rules that stock blocks break too, and are not judged
+
+So every check of the top passed on commit 6dfb0be, but in two runs, and the
+command gives its verdict only for a whole run: the top has no SIGNOFF PASS
+from this build.
+
 Static IR drop from the sign-off runs: slice 0.34% on VDD and 0.38% on VSS,
 top 0.83% and 1.13%.
 

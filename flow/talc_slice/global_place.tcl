@@ -27,8 +27,37 @@ foreach inst [$block getInsts] {
 set keep_out [odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] [$core yMax]]
 $keep_out setSoft
 
+# channel mouths
+# Each pair channel takes all 534 signal nets of its two memories from the strip, and they reach its mouth
+# along the strip's top rows, which also carry the wiring of the cells placed there. In a global route of
+# commit 3069dca, M2 and M4 were 90 to 100% used in the rows under the mouth of the channel of memories 2
+# and 3, and the router took 8 nets of memory 2 west along the strip, up the pin escape and back along the
+# north corridor, 300 to 400 um long, which left setup 385 ps short. A partial blockage under each mouth
+# halves the room that the global placer may fill there. It stands for global placement only, so that
+# detailed placement, repair and the clock tree still use every site.
+set mouths {}
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_memory(\d+)} [$inst getName] -> memory]} {
+    dict set memory_boxes $memory [$inst getBBox]
+  }
+}
+set mouth_margin [ord::microns_to_dbu 6.0]
+set mouth_depth [ord::microns_to_dbu 8.1]
+foreach pair {0 1 2 3} {
+  set west [dict get $memory_boxes [expr {2 * $pair}]]
+  set east [dict get $memory_boxes [expr {2 * $pair + 1}]]
+  set mouth [odb::dbBlockage_create $block [expr {[$west xMax] - $mouth_margin}] [expr {$row_bottom - $mouth_depth}] \
+    [expr {[$east xMin] + $mouth_margin}] $row_bottom]
+  $mouth setMaxDensity 50
+  lappend mouths $mouth
+}
+
 # placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+foreach mouth $mouths {
+  odb::dbBlockage_destroy $mouth
+}
 
 # scan stitch
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
