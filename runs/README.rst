@@ -418,3 +418,14 @@ view, so they are estimates.
      - slice 1 router marker left after the routing ECO, beside
        ``u_memory3``
      - 388,260 um placed wire length (379,723 in ``make_signoff_9``)
+   * - ``make_signoff_11``
+     - ``make signoff`` on a clean checkout of 3069dca (the collars' pattern
+       bits formed behind their flops, flow on 8 threads); stopped in the
+       slice's global route, which sent memory nets round the macro row
+     - slice -385.0 at global route before repair, -238.6 after
+     - -28,287 before repair
+     - slice -16.7 at global route before repair
+     - 0
+     - not routed
+     - 399,977 um placed wire length; 588,751 um globally routed
+       (536,274 in ``make_signoff_10``)
