@@ -37,8 +37,9 @@ Release 1.3 is not signed off yet. ``make signoff`` builds it as it built
 release 1.1, with ``--record`` at both levels. On commit 6dfb0be (run record
 ``make_signoff_9``) the slice gave SIGNOFF PASS with 28 checks, every own
 check passed but memory slack (31.0 ps against 50), and the top's sign-off
-run had passed 26 checks when recorded, without its design-rule check and
-verdict. Commit fd8d068 adds to the slice a copy of the memory
+run had passed 26 checks when recorded, without its design-rule check,
+which passed when run alone afterwards on the same build; the command gives
+no verdict over two runs. Commit fd8d068 adds to the slice a copy of the memory
 test's select and pattern bits in each collar, for the memory slack: its
 memory paths read 60.4 ps or more, but the collars' pattern bits missed
 setup from the pin ``bist_addr[0]`` (run record ``make_signoff_10``).

@@ -34,8 +34,9 @@ checkout of commit 6dfb0be, gave:
   +6.4 ps at FF;
 - `talc_fas`: the flow met timing (+23.4 ps at SS, +7.0 ps at FF), and its
   sign-off run had passed 26 checks, slack (51 of 51) and mutants among
-  them, when this was written; its design-rule check and verdict had not
-  come out;
+  them, when it was recorded, without its design-rule check; that check,
+  run alone afterwards on the same build, passed, but the command gives no
+  verdict over two runs, so the top has none from this build;
 - the project's own checks: scan shift, X propagation, SLVT share, clock
   tree, flat timing in every mode and corner, and outline passed; memory
   slack failed, 31.0 ps at `u_memory6` against the specification's 50 ps,
