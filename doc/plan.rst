@@ -545,7 +545,8 @@ mirrored, so both memories' pins face a 15.5 um channel, and a 12 um channel
 between the pin edge and the first pair leaves room for pin escape. The first
 floorplan had 12 um pair channels and a 14 um strip east of the row. The
 channels were widened into that strip once every cell was kept out of the
-row band (below), because about 400 wires of each pair enter its channel.
+row band (below), because the wires of each pair's 532 signal pins enter its
+channel.
 
 All logic sits in the strip under the memory row: the input registers and the
 egress path beside the pin edge, and the flow slots and search logic beside
@@ -559,6 +560,14 @@ channels and 76 with the band kept clear and the channels widened. Only
 wires, and the repair, hold and clock buffers that the later stages place
 beside the memory pins, use the channels. The slice routes signals on M1 to
 M5.
+
+Those 532 wires reach each channel's mouth along the strip's top rows, which
+the cells placed there also wire. In ``make signoff 11`` M2 and M4 were 90
+to 100% used in the rows under one mouth after global routing, and the
+router sent nets of memory 2 round by the pin escape and the north corridor,
+300 to 400 um, missing setup by 385 ps. A partial placement blockage of 50%,
+8.1 um deep and 6 um wider than the channel on each side, therefore lies under
+each mouth during global placement, and is removed after it.
 
 About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.24 um
 they need 116 um of the 143 um edge. ``clk`` sits at mid-height. The register,

@@ -63,7 +63,7 @@ nets crossed it, against about 600 tracks of M3 and M5 less the router's
 derating.
 The strip's top rows under the mouth were full: M2 used 14 to 15 of 15
 tracks per cell and M4 10 to 12 of 12, from 6 um west of the channel to 6 um
-east of it, where the 534 nets of the pair's two memories travel from their
+east of it, where the 532 signal nets of the pair's two memories travel from their
 drivers to the mouth beside the local wiring of the cells placed there.
 Over the whole strip M2 was 85% used and M4 68%, against 83% and 68% in
 ``make signoff 9``'s global route after its repair. M5 over the memories

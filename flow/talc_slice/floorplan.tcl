@@ -88,9 +88,9 @@ puts "pin edge: [expr {[llength $south_pins] + [llength $north_pins] + 1}] pins 
 # Memory m is bank m % 2 of slot m / 2. Each slot is one pair: bank 0 mirrored on the
 # west, bank 1 on the east, pins facing across a channel. Pairs stand back to back
 # from the pin escape channel eastwards.
-# The pair channel is 15.5 um. About 400 wires of each pair (read data, write data,
-# address) climb it from the logic strip, and at 12 um its mouth had about 440 tracks
-# after the router's derating, which left overflow there.
+# The pair channel is 15.5 um. The 532 wires of each pair's signal pins (read data, write
+# data, address and controls) climb it from the logic strip, and at 12 um its mouth had
+# about 440 tracks after the router's derating, which left overflow there.
 set escape 12.0
 set channel 15.5
 set macros {}

@@ -28,7 +28,7 @@ set keep_out [odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax
 $keep_out setSoft
 
 # channel mouths
-# Each pair channel takes all 534 signal nets of its two memories from the strip, and they reach its mouth
+# Each pair channel takes all 532 signal nets of its two memories from the strip, and they reach its mouth
 # along the strip's top rows, which also carry the wiring of the cells placed there. In a global route of
 # commit 3069dca, M2 and M4 were 90 to 100% used in the rows under the mouth of the channel of memories 2
 # and 3, and the router took 8 nets of memory 2 west along the strip, up the pin escape and back along the
