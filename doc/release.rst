@@ -43,8 +43,12 @@ no verdict over two runs. Commit fd8d068 adds to the slice a copy of the memory
 test's select and pattern bits in each collar, for the memory slack: its
 memory paths read 60.4 ps or more, but the collars' pattern bits missed
 setup from the pin ``bist_addr[0]`` (run record ``make_signoff_10``).
-Commit 5d6dadc forms the pattern bits behind the collar flops, and is not
-laid out yet.
+Commit 5d6dadc forms the pattern bits behind the collar flops. ``make
+signoff 12`` laid it out on commit 1fafcbc, with partial placement blockages
+under the slice's channel mouths: the top passed every check but levels,
+the slice failed slack by 8.6 ps (``bist_pattern[0]`` to the pattern flops of
+collars 5 to 7) and routing by one short at a memory pin, and the memory
+slack read 44.1 ps at memory 2's read data (run record ``make_signoff_12``).
 
 Release 1.2, not signed off
 ---------------------------

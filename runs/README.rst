@@ -429,3 +429,16 @@ view, so they are estimates.
      - not routed
      - 399,977 um placed wire length; 588,751 um globally routed
        (536,274 in ``make_signoff_10``)
+   * - ``make_signoff_12``
+     - ``make signoff`` on a clean checkout of 1fafcbc (partial blockages
+       under the channel mouths at global placement); slice SIGNOFF FAIL
+       (26 passed; slack, routing), top SIGNOFF FAIL (28 passed; levels
+       only); memory slack 44.1 ps (own check)
+     - slice -8.6 (sign-off, ``bist_pattern[0]`` to collar pattern flops),
+       top +54.5 (sign-off)
+     - -23.6 in the slice
+     - slice +1.9, top +11.0 (sign-off)
+     - 0
+     - slice 1 short at a pin of ``u_memory4``; top 0
+     - 33,842 slice cells after synthesis; 391,160 um placed and 568,739 um
+       globally routed in the slice

@@ -1,36 +1,36 @@
 name,figure,value
-talc_fas,bench_bist_cycles,5179
+talc_fas,bench_bist_cycles,5231
 talc_fas,bench_egress_gbps,144.14
 talc_fas,bench_ingress_gbps,144.14
 talc_fas,bench_ingress_to_write_cycles,6
 talc_fas,bench_read_to_egress_cycles,8
-talc_fas,cell_area_um2,2274.13
+talc_fas,cell_area_um2,2251.82
 talc_fas,core_area_um2,148983
 talc_fas,die_area_um2,149409
-talc_fas,excepted_endpoints,738
+talc_fas,excepted_endpoints,730
 talc_fas,exceptions,17
-talc_fas,hold_slack_ns,0.00507
+talc_fas,hold_slack_ns,0.011003
 talc_fas,max_delays_ns,0.888
 talc_fas,period_ns,0.888
-talc_fas,power_mw,208.064
-talc_fas,setup_slack_ns,0.053139
-talc_fas,synth_cells,12009
-talc_fas,timed_endpoints,22004
-talc_fas,wire_length_um,196740
+talc_fas,power_mw,208.001
+talc_fas,setup_slack_ns,0.054501
+talc_fas,synth_cells,12062
+talc_fas,timed_endpoints,22028
+talc_fas,wire_length_um,196676
 talc_slice,bench_bist_cycles,5231
 talc_slice,bench_egress_gbps,144.14
 talc_slice,bench_ingress_gbps,144.14
 talc_slice,bench_ingress_to_write_cycles,6
 talc_slice,bench_read_to_egress_cycles,8
-talc_slice,cell_area_um2,4923
+talc_slice,cell_area_um2,5026.38
 talc_slice,core_area_um2,29717.5
 talc_slice,die_area_um2,30097.6
 talc_slice,excepted_endpoints,20
 talc_slice,exceptions,5
-talc_slice,hold_slack_ns,0.006427
+talc_slice,hold_slack_ns,0.001871
 talc_slice,period_ns,0.888
-talc_slice,power_mw,77.1322
-talc_slice,setup_slack_ns,0.001413
-talc_slice,synth_cells,32825
-talc_slice,timed_endpoints,33725
-talc_slice,wire_length_um,451506
+talc_slice,power_mw,78.6066
+talc_slice,setup_slack_ns,-0.008647
+talc_slice,synth_cells,33842
+talc_slice,timed_endpoints,34019
+talc_slice,wire_length_um,487921

@@ -42,16 +42,28 @@ checkout of commit 6dfb0be, gave:
   slack failed, 31.0 ps at `u_memory6` against the specification's 50 ps,
   from the memory test's mux select (open item in `signoff/pending`).
 
-Commit fd8d068, in `rtl/` now, gives each memory collar its own registered
-copy of that select and the pattern bits, to lift the memory slack. `make
-signoff 10` built it on a clean checkout to the slice's final database: the
-memory paths read 60.4 ps or more (own check on the flow's parasitics), but
-the collars' pattern bits, formed from the pin `bist_addr[0]` before their
-registers, missed setup by 20.9 ps in the flow's final report, and one
-router marker was left beside a memory. Commit 5d6dadc therefore registers
-address bit 0 and the pattern bits in each collar as they come from the pins
-and forms the pattern behind the flops; it is not laid out yet. `rtl/` is
-ahead of the layout of `make signoff 9` by these two collar changes alone.
+Commit fd8d068 gives each memory collar its own registered copy of that
+select and the pattern bits, to lift the memory slack, and commit 5d6dadc
+forms the pattern behind those flops (`make signoff 10` laid out the first
+alone). `make signoff 12`, on a clean checkout of commit 1fafcbc, which adds
+partial placement blockages under the slice's channel mouths after
+`make signoff 11` had stopped in a global route that sent memory nets round
+the macro row, gave:
+
+- `talc_slice`: SIGNOFF FAIL, 26 checks passed; slack failed by 8.6 ps from
+  `bist_pattern[0]` to the pattern flops of collars 5 to 7 and by 1.1 ps at
+  `egress_request_words[4]`, and routing by one short at a pin of
+  `u_memory4`; hold +1.9 ps at FF;
+- `talc_fas`: SIGNOFF FAIL, 28 checks passed, drc and slack (+54.5 ps at
+  SS, +11.0 ps at FF) among them; only levels failed, which reads the
+  slice's verdict;
+- the project's own checks: memory slack failed, 44.1 ps at `u_memory2`'s
+  read data against 50 ps, with every memory's input paths at 51.0 ps or
+  more; scan shift, X propagation, SLVT share and clock tree passed; flat
+  timing and outline had not ended when recorded (run record
+  `make_signoff_12`).
+
+`rtl/` is the design of `make signoff 12`.
 
 One fault of the same kind as the repairs is open: packets behind a long
 packet of one output are dropped for a full descriptor queue, so throughput
