@@ -130,9 +130,19 @@ signoff``. Results when this record was written:
    * - clock tree, flat
      - ``clk`` 23,055 sinks, 534.5 ps late at SS and 379.5 ps at FF, skew
        70.3 and 82.6 ps; ``reg_clk`` skew 3.2 and 3.4 ps
+   * - flat timing, func and mbist
+     - setup at SS +6.6 ps, hold at FF +10.0 ps (at SS +24.2 ps)
+   * - flat timing, scan_shift
+     - setup at SS +675.2 ps, hold at SS +30.7 ps and at FF +10.0 ps
+   * - outline
+     - slice utilization 54.7% of the core with the memories (52% planned
+       at placement)
 
-The flat timing and outline checks and the hand-off views were still
-running when this record was written, and are not reported here.
+The flat timing checks join the four slices' and the top's parasitics and
+time the whole chip against the top's constraints, where the slice's input
+delays give way to the spine's real paths; the pattern flops that miss in the
+slice's own run meet there. The hand-off views were still being written
+when this record was made, and are not reported here.
 
 Summary
 -------

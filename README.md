@@ -59,9 +59,9 @@ the macro row, gave:
   slice's verdict;
 - the project's own checks: memory slack failed, 44.1 ps at `u_memory2`'s
   read data against 50 ps, with every memory's input paths at 51.0 ps or
-  more; scan shift, X propagation, SLVT share and clock tree passed; flat
-  timing and outline had not ended when recorded (run record
-  `make_signoff_12`).
+  more; scan shift, X propagation, SLVT share, clock tree, outline and flat
+  timing in every mode and corner passed (+6.6 ps setup at SS, +10.0 ps
+  hold at FF; run record `make_signoff_12`).
 
 `rtl/` is the design of `make signoff 12`.
 
