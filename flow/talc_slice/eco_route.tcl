@@ -1,5 +1,6 @@
-# Slice ECO on the routed database: nets over the slew limit get buffers and the nets at router markers
-# lose their wires, and both are routed again incrementally
+# Slice ECO on the routed database: nets over the slew limit get buffers, paths that miss setup with the
+# memory margin get larger cells, the nets at router markers lose their wires, and all are routed again
+# incrementally
 
 source flow/common/session.tcl
 source flow/talc_slice/corners.tcl
@@ -37,23 +38,34 @@ foreach marker $markers {
       lappend marker_nets $name
     }
   }
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker all x0 y0 x1 y1]} {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker all x0 y0 x1 y1 layer]} {
     foreach {all name} [regexp -all -inline {inst:(\S+)} $marker] {
-      lappend marker_macros [list $name $x0 $y0 $x1 $y1]
+      lappend marker_macros [list $name $x0 $y0 $x1 $y1 $layer]
     }
   }
 }
 puts "slew and capacitance violations: $electrical, nets at router markers: [llength $marker_nets]"
-if {$electrical == 0 && [llength $marker_nets] == 0} {
-  write_db $output.odb
-  file copy -force ${input}_drc.rpt ${output}_drc.rpt
-  exit
-}
 
-# Cells and places before repair
+# Cells and places, and the pins of each routed net, before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -133,6 +145,22 @@ foreach net $slow_nets {
 # Electrical repair
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {test_mode test_se}]
+
+# Setup by sizing, and hold
+# Detailed routing leaves some paths slower than the global route had them: in make signoff 12 the slice read
+# -48.7 ps with the memory margin at global route and -62.2 ps after this stage, when it repaired only slew, and
+# the Vt swap of the next stage left 9.0 ps. So the resizer sizes the cells of what misses with the memory
+# margin, on the extracted parasitics, which stay valid since sizing makes no net. It neither buffers nor
+# splits here: the nets that those moves make have no parasitics in this session, and timed by wire-load
+# models such trees came out up to 190 ps slower once routed. Its own Vt swap stays off, since it crashed on
+# this database (the next stage swaps flavours itself).
+source flow/talc_slice/margins.tcl
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+unset_case_analysis [get_ports test_se]
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
+set_case_analysis 0 [get_ports test_se]
+report_corners
 detailed_placement
 check_placement -verbose
 global_connect
@@ -154,6 +182,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets whose pins changed, where repair took loads from a net or gave it new ones
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] ne "NULL" && [dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
 puts "nets ripped up: $touched"
 # Nets at router markers
 foreach name $marker_nets {
@@ -167,7 +203,7 @@ foreach name $marker_nets {
 # A marker beside a memory's pin column came back in every iteration with only its own net routed again
 # (talc_slice ECO 3), so the nets on that memory's pins within 2 um of it are routed again with it.
 foreach entry $marker_macros {
-  lassign $entry name x0 y0 x1 y1
+  lassign $entry name x0 y0 x1 y1 layer
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     continue
@@ -218,6 +254,23 @@ if {[file exists ${output}_no_access.txt]} {
   }
   puts "nets around cells without pin access ripped up: $again"
 }
+# A keep-out on the layer above each marker at a macro
+# The short of make signoff 12 at u_memory4's rd_out[18] came back after this stage: the router reached the pin
+# from an M5 wire along the macro's edge, and the M4 enclosure of its via reached past the 24 nm pin into the
+# macro. An obstruction on M5 around the marker, kept only for this route, makes it reach the pin on M4.
+set keep_outs {}
+foreach entry $marker_macros {
+  lassign $entry name x0 y0 x1 y1 layer
+  set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  set above [[ord::get_db_tech] findRoutingLayer [expr {$level + 1}]]
+  if {$level == 0 || $above eq "NULL"} {
+    continue
+  }
+  lappend keep_outs [odb::dbObstruction_create $block $above \
+    [ord::microns_to_dbu [expr {$x0 - 0.1}]] [ord::microns_to_dbu [expr {$y0 - 0.2}]] \
+    [ord::microns_to_dbu [expr {$x1 + 0.1}]] [ord::microns_to_dbu [expr {$y1 + 0.2}]]]
+  puts "marker: [$above getName] kept out over $layer at $name, $x0 $y0"
+}
 global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
 
 # Route
@@ -238,6 +291,9 @@ if {[catch {detailed_route -output_drc ${output}_drc.rpt -verbose 1} message]} {
   }
   close $file
   utl::error FLW 58 "pins without access point, their cells listed in ${output}_no_access.txt for a second attempt"
+}
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
 }
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
