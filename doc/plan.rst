@@ -727,6 +727,10 @@ that a path that the flow leaves just met does not flip at sign-off.
      - 5 ps
      -
      - 290 ps (30 ps inside the limit)
+   * - slice routing ECO, second round
+     - 5 ps, by sizing only
+     -
+     - 5%, and nets over the limit buffered
    * - top ECO rounds
      - 5 ps
      - 12 ps

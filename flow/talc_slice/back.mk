@@ -29,7 +29,7 @@ $(SLICE_BUILD)/7_1_global_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/glob
 $(SLICE_BUILD)/7_2_route.odb: $(SLICE_BUILD)/7_1_global_route.odb $(SLICE_FLOW)/route.tcl
 	$(call slice_stage,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/7_2_route.log)
 
-# Extraction, routing ECO, extraction again, then the Vt-swap ECO
+# Extraction, routing ECO, extraction again, the Vt-swap ECO, then the routing ECO's second round
 $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb $(SLICE_FLOW)/extract.tcl
 	STAGE=$* $(call slice_stage,$(SLICE_FLOW)/extract.tcl,$(SLICE_BUILD)/$*_extract.log)
 
@@ -48,7 +48,17 @@ $(SLICE_BUILD)/8_1_eco.odb: $(SLICE_BUILD)/7_3_eco.odb $(SLICE_BUILD)/7_3_eco.sp
   $(SLICE_FLOW)/margins.tcl $(SLICE_BACK_COMMON)
 	$(call slice_stage,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/8_1_eco.log)
 
-$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_1_eco.odb $(SLICE_FLOW)/finish.tcl
+# The routing ECO's second round, which also sizes for setup (see eco_route.tcl)
+$(SLICE_BUILD)/8_2_eco.odb: $(SLICE_BUILD)/8_1_eco.odb $(SLICE_BUILD)/8_1_eco.spef $(SLICE_FLOW)/eco_route.tcl \
+  $(SLICE_FLOW)/margins.tcl $(SLICE_BACK_COMMON)
+	export ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco ECO_SETUP=1 BUILD_DIR=$(SLICE_BUILD); \
+	  rm -f $(SLICE_BUILD)/8_2_eco_no_access.txt; \
+	  openroad -no_init -exit $(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/8_2_eco.log 2>&1 || \
+	  (test -f $(SLICE_BUILD)/8_2_eco_no_access.txt && mv $(SLICE_BUILD)/8_2_eco.log $(SLICE_BUILD)/8_2_eco_first.log && \
+	   openroad -no_init -exit $(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/8_2_eco.log 2>&1) || \
+	  (tail -25 $(SLICE_BUILD)/8_2_eco.log; false)
+
+$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_2_eco.odb $(SLICE_FLOW)/finish.tcl
 	$(call slice_stage,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/8_final.log)
 
 # Hand-off names that sign-off and the top level read

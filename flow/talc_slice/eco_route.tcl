@@ -1,6 +1,6 @@
-# Slice ECO on the routed database: nets over the slew limit get buffers, paths that miss setup with the
-# memory margin get larger cells, the nets at router markers lose their wires, and all are routed again
-# incrementally
+# Slice ECO on the routed database: nets over the slew limit get buffers, the nets at router markers lose
+# their wires, and in the second round the paths that miss setup with the memory margin get larger cells; all
+# are routed again incrementally
 
 source flow/common/session.tcl
 source flow/talc_slice/corners.tcl
@@ -146,20 +146,18 @@ foreach net $slow_nets {
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {test_mode test_se}]
 
-# Setup by sizing, and hold
-# Detailed routing leaves some paths slower than the global route had them: in make signoff 12 the slice read
-# -48.7 ps with the memory margin at global route and -62.2 ps after this stage, when it repaired only slew, and
-# the Vt swap of the next stage left 9.0 ps. So the resizer sizes the cells of what misses with the memory
-# margin, on the extracted parasitics, which stay valid since sizing makes no net. It neither buffers nor
-# splits here: the nets that those moves make have no parasitics in this session, and timed by wire-load
-# models such trees came out up to 190 ps slower once routed. Its own Vt swap stays off, since it crashed on
-# this database (the next stage swaps flavours itself).
-source flow/talc_slice/margins.tcl
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
-unset_case_analysis [get_ports test_se]
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
-set_case_analysis 0 [get_ports test_se]
+# Setup by sizing
+# The second round of this stage, after the Vt swap, also sizes the cells of the paths that still miss setup
+# with the memory margin, on the extracted parasitics, which stay valid since sizing makes no net. The first
+# round leaves setup to the Vt swap: sized before it, 405 cells moved and the route of their nets came out
+# 137 ps slower than repair had them (-58.4 ps before routing, -195.2 after). Buffering and load splitting stay
+# off: the resizer times their new nets by wire-load models here, and such trees routed to -244.7 ps. Its own
+# Vt swap stays off, since it crashed on this database.
+if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
+  source flow/talc_slice/margins.tcl
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+}
 report_corners
 detailed_placement
 check_placement -verbose

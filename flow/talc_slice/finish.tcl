@@ -3,7 +3,7 @@
 source flow/common/session.tcl
 source flow/common/checks.tcl
 
-read_db $env(BUILD_DIR)/8_1_eco.odb
+read_db $env(BUILD_DIR)/8_2_eco.odb
 
 # fill
 # Every row is filled, as the deck wants. The fillers carry only the rails, so the routing
