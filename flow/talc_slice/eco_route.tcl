@@ -157,6 +157,40 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
   source flow/talc_slice/margins.tcl
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+
+  # Repeaters on the long wires of what still misses
+  # Sizing left the slice at -8.95 ps from bist_pattern[0] to collar 5, where 63 ps of the path
+  # is one wire of 93 um, and memory 2's read data nets, routed round the macro row, take up to 392 ps of wire.
+  # Each wire of over 40 ps on a path within 5 ps of missing gets a buffer for its one load, halfway along.
+  set long_wires {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
+    set driver ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin is_port]} {
+        set driver ""
+      } elseif {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        set driver_arrival $arrival
+      } elseif {$driver ne ""} {
+        set wire [list [get_full_name $driver] [get_full_name $pin] [expr {$arrival - $driver_arrival}]]
+        if {[lindex $wire 2] > 40.0 && [lrange $wire 0 1] ni [lmap entry $long_wires {lrange $entry 0 1}]} {
+          lappend long_wires $wire
+        }
+        set driver ""
+      }
+    }
+  }
+  foreach wire $long_wires {
+    lassign $wire driver load delay
+    lassign [pin_location [get_pins $driver]] driver_x driver_y
+    lassign [pin_location [get_pins $load]] load_x load_y
+    set location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets -of_objects [get_pins $load]] \
+      -load_pins [get_pins $load] -location $location -buffer_name repeater -net_name repeater_net
+    puts [format "repeater: %s to %s, %.1f ps of wire, buffered at %.1f %.1f" $driver $load $delay {*}$location]
+  }
 }
 report_corners
 detailed_placement
