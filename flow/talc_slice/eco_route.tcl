@@ -158,6 +158,68 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 
+  # Stronger buffers on what still misses
+  # The resizer's sizing left buffers of x6 and x8 drive on long wires: from bist_pattern[0] to collar 5 the
+  # slice stayed at -5.0 ps after this round, and BUFx12f in place of three of them read +7.2 ps on the same
+  # extracted parasitics. So each buffer on a path within 5 ps of missing tries the two strongest buffers of
+  # its flavour, and keeps the one that gives its path's endpoint the most slack, if that gains 1 ps or more.
+  # The buffers and endpoints are listed by name first, since a path found before a cell changes cannot be read
+  # after it.
+  set trials {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set trial [list [get_full_name [get_cells -of_objects $pin]] $endpoint]
+      if {$trial ni $trials} {
+        lappend trials $trial
+      }
+    }
+  }
+  proc endpoint_slack {name} {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $name]
+    }
+    return [get_property [find_timing_paths -path_delay max -to $endpoint] slack]
+  }
+  set upsized 0
+  foreach trial $trials {
+    lassign $trial name endpoint
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      continue
+    }
+    set best $master
+    set start_slack [endpoint_slack $endpoint]
+    set best_slack $start_slack
+    foreach candidate [list BUFx12f_ASAP7_75t_$flavour BUFx16f_ASAP7_75t_$flavour] {
+      if {$candidate eq $master} {
+        continue
+      }
+      replace_cell $cell $candidate
+      set slack [endpoint_slack $endpoint]
+      if {$slack > $best_slack} {
+        set best $candidate
+        set best_slack $slack
+      }
+    }
+    if {$best_slack < $start_slack + 1.0} {
+      set best $master
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      incr upsized
+      puts [format "upsized: %s %s to %s, %.1f ps to %.1f ps at %s" $name $master $best $start_slack $best_slack \
+        $endpoint]
+    }
+  }
+  puts "buffers upsized: $upsized"
+
   # Repeaters on the long wires of what still misses
   # Sizing left the slice at -8.95 ps from bist_pattern[0] to collar 5, where 63 ps of the path
   # is one wire of 93 um, and memory 2's read data nets, routed round the macro row, take up to 392 ps of wire.
