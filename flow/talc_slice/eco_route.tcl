@@ -146,25 +146,18 @@ foreach net $slow_nets {
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {test_mode test_se}]
 
-# Setup by sizing
-# The second round of this stage, after the Vt swap, also sizes the cells of the paths that still miss setup
-# with the memory margin, on the extracted parasitics, which stay valid since sizing makes no net. The first
-# round leaves setup to the Vt swap: sized before it, 405 cells moved and the route of their nets came out
-# 137 ps slower than repair had them (-58.4 ps before routing, -195.2 after). Buffering and load splitting stay
-# off: the resizer times their new nets by wire-load models here, and such trees routed to -244.7 ps. Its own
-# Vt swap stays off, since it crashed on this database.
-if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
-  source flow/talc_slice/margins.tcl
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
-    -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+# Upsizing by trial, for the second round (see Setup by sizing)
+# The buffers and endpoints are listed by name first, since a path found before a cell changes cannot be read
+# after it.
+proc endpoint_slack {name} {
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $name]
+  }
+  return [get_property [find_timing_paths -path_delay max -to $endpoint] slack]
+}
 
-  # Stronger buffers on what still misses
-  # The resizer's sizing left buffers of x6 and x8 drive on long wires: from bist_pattern[0] to collar 5 the
-  # slice stayed at -5.0 ps after this round, and BUFx12f in place of three of them read +7.2 ps on the same
-  # extracted parasitics. So each buffer on a path within 5 ps of missing tries the two strongest buffers of
-  # its flavour, and keeps the one that gives its path's endpoint the most slack, if that gains 1 ps or more.
-  # The buffers and endpoints are listed by name first, since a path found before a cell changes cannot be read
-  # after it.
+proc upsize_buffers {min_gain} {
   set trials {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
     set endpoint [get_full_name [get_property $path endpoint]]
@@ -178,13 +171,6 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
         lappend trials $trial
       }
     }
-  }
-  proc endpoint_slack {name} {
-    set endpoint [get_pins -quiet $name]
-    if {$endpoint eq ""} {
-      set endpoint [get_ports $name]
-    }
-    return [get_property [find_timing_paths -path_delay max -to $endpoint] slack]
   }
   set upsized 0
   foreach trial $trials {
@@ -208,7 +194,7 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
         set best_slack $slack
       }
     }
-    if {$best_slack < $start_slack + 1.0} {
+    if {$best_slack < $start_slack + $min_gain} {
       set best $master
     }
     replace_cell $cell $best
@@ -219,11 +205,71 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
     }
   }
   puts "buffers upsized: $upsized"
+}
+
+# Setup by sizing
+# The second round of this stage, after the Vt swap, also sizes the cells of the paths that still miss setup
+# with the memory margin, on the extracted parasitics, which stay valid since sizing makes no net. The first
+# round leaves setup to the Vt swap: sized before it, 405 cells moved and the route of their nets came out
+# 137 ps slower than repair had them (-58.4 ps before routing, -195.2 after). Buffering and load splitting stay
+# off: the resizer times their new nets by wire-load models here, and such trees routed to -244.7 ps. Its own
+# Vt swap stays off, since it crashed on this database.
+if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
+  source flow/talc_slice/margins.tcl
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+
+  # Stronger buffers on what still misses
+  # The resizer's sizing left buffers of x6 and x8 drive on long wires: from bist_pattern[0] to collar 5 the
+  # slice stayed at -5.0 ps after this round, and BUFx12f in place of three of them read +7.2 ps on the same
+  # extracted parasitics. So each buffer on a path within 5 ps of missing tries the two strongest buffers of
+  # its flavour, and keeps the one that gives its path's endpoint the most slack, if that gains 1 ps or more.
+  upsize_buffers 1.0
+
+  # Buffers at the input pins of what still misses
+  # The board's driver, a BUFx2, drives the whole wire from a pin to the first cell: from bist_pattern[0] 63 um
+  # and 10.5 fF, 38 ps. Each input on a path within 5 ps of missing whose first load sits over 20 um from the
+  # pin gets a BUFx12f at the pin.
+  set input_nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    if {![get_property $start is_port] || [get_property $start direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $start]
+    if {$name ni $input_nets} {
+      lappend input_nets $name
+    }
+  }
+  foreach name $input_nets {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set far 0
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads $load
+      lassign [pin_location $load] load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > 20.0} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set net [get_nets -of_objects [lindex $loads 0]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -location [list [expr {$pin_x + 2.0}] $pin_y] \
+      -buffer_name pin_buffer -net_name pin_net
+    puts [format "pin buffer: %s at %.1f %.1f" $name [expr {$pin_x + 2.0}] $pin_y]
+  }
 
   # Repeaters on the long wires of what still misses
-  # Sizing left the slice at -8.95 ps from bist_pattern[0] to collar 5, where 63 ps of the path
-  # is one wire of 93 um, and memory 2's read data nets, routed round the macro row, take up to 392 ps of wire.
-  # Each wire of over 40 ps on a path within 5 ps of missing gets a buffer for its one load, halfway along.
+  # Memory 2's read data nets, routed round the macro row, take up to 392 ps of wire. Each wire of over 100 ps on
+  # a path within 5 ps of missing gets a buffer for its one load, halfway along. Shorter wires keep their route:
+  # with 40 ps as the bound, a repeater on 61 ps of wire from place6289 to wire6945, on the path from
+  # bist_pattern[0], routed 9.5 ps slower than the wire alone.
   set long_wires {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
     set driver ""
@@ -237,7 +283,7 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
         set driver_arrival $arrival
       } elseif {$driver ne ""} {
         set wire [list [get_full_name $driver] [get_full_name $pin] [expr {$arrival - $driver_arrival}]]
-        if {[lindex $wire 2] > 40.0 && [lrange $wire 0 1] ni [lmap entry $long_wires {lrange $entry 0 1}]} {
+        if {[lindex $wire 2] > 100.0 && [lrange $wire 0 1] ni [lmap entry $long_wires {lrange $entry 0 1}]} {
           lappend long_wires $wire
         }
         set driver ""
@@ -253,6 +299,9 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
       -load_pins [get_pins $load] -location $location -buffer_name repeater -net_name repeater_net
     puts [format "repeater: %s to %s, %.1f ps of wire, buffered at %.1f %.1f" $driver $load $delay {*}$location]
   }
+
+  # A second pass of the stronger buffers, to 0.5 ps, on the paths as the pin buffers and repeaters left them
+  upsize_buffers 0.5
 }
 report_corners
 detailed_placement
