@@ -728,7 +728,8 @@ that a path that the flow leaves just met does not flip at sign-off.
      -
      - 290 ps (30 ps inside the limit)
    * - slice routing ECO, second round
-     - 5 ps, by sizing only
+     - 5 ps, by sizing, stronger buffers, input pin buffers and repeaters
+       on wires over 100 ps
      -
      - 5%, and nets over the limit buffered
    * - top ECO rounds

@@ -27,8 +27,9 @@ run that failed before it (verification plan, section Design failures):
 
 Pins, outline, budgets and clocks are release 1.1's. The flow changes are
 the slice routing ECO's second attempt after a stop on a pin without an
-access point, and the memory margin in the slice's clock-tree and
-global-route repairs (run record ``make_signoff_6``). One fault is open:
+access point, the memory margin in the slice's clock-tree and
+global-route repairs (run record ``make_signoff_6``), and the routing ECO's
+second round after the Vt swap (run record ``make_signoff_13``). One fault is open:
 packets behind a long packet of one output wait in descriptors, so
 throughput there depends on the depth (plan, section Open weaknesses, and the
 failing case ``long_packet_queue``).
@@ -49,6 +50,16 @@ under the slice's channel mouths: the top passed every check but levels,
 the slice failed slack by 8.6 ps (``bist_pattern[0]`` to the pattern flops of
 collars 5 to 7) and routing by one short at a memory pin, and the memory
 slack read 44.1 ps at memory 2's read data (run record ``make_signoff_12``).
+Commit 1eae300 gives the slice's routing ECO a second round after the Vt
+swap (sizing, stronger buffers, repeaters on long wires) and an M5 keep-out
+round a marker at a memory pin. On it (run record ``make_signoff_13``) the
+slice failed only slack, by 5.2 ps on the same pattern path and by 1.8 ps
+at ``egress_request_words[4]``, routing passed, the memory slack read
+56.6 ps or more, and the top, in a sign-off run without its design-rule
+check, failed only levels (+32.7 ps at SS, +12.1 ps at FF); the top's whole
+sign-off run was not made. Commit 7e49ee5 adds buffers at input pins to that round,
+and reads -2.2 ps on the pattern path in the flow's timing of a trial; it
+has no ``make signoff``.
 
 Release 1.2, not signed off
 ---------------------------

@@ -442,3 +442,15 @@ view, so they are estimates.
      - slice 1 short at a pin of ``u_memory4``; top 0
      - 33,842 slice cells after synthesis; 391,160 um placed and 568,739 um
        globally routed in the slice
+   * - ``make_signoff_13``
+     - ``make signoff`` of 1eae300 from the slice's second routing ECO
+       round (earlier stages as ``make_signoff_12``) through the top's
+       flow; slice SIGNOFF FAIL (27 passed; slack only); memory slack
+       56.6 ps (own check); top run without drc failed levels only
+     - slice -5.2 (sign-off, ``bist_pattern[0]`` to collar pattern flops),
+       top +32.7 (sign-off checks without drc)
+     - -13.3 in the slice
+     - slice +1.8, top +12.1 (the same runs)
+     - 0
+     - slice 0; top 0 markers, drc not run
+     - 487,588 um routed in the slice; routing ECO trials in the record

@@ -22,15 +22,15 @@ talc_slice,bench_egress_gbps,144.14
 talc_slice,bench_ingress_gbps,144.14
 talc_slice,bench_ingress_to_write_cycles,6
 talc_slice,bench_read_to_egress_cycles,8
-talc_slice,cell_area_um2,5026.38
+talc_slice,cell_area_um2,5027.07
 talc_slice,core_area_um2,29717.5
 talc_slice,die_area_um2,30097.6
 talc_slice,excepted_endpoints,20
 talc_slice,exceptions,5
-talc_slice,hold_slack_ns,0.001871
+talc_slice,hold_slack_ns,0.001798
 talc_slice,period_ns,0.888
-talc_slice,power_mw,78.6066
-talc_slice,setup_slack_ns,-0.008647
+talc_slice,power_mw,78.5981
+talc_slice,setup_slack_ns,-0.005199
 talc_slice,synth_cells,33842
 talc_slice,timed_endpoints,34019
-talc_slice,wire_length_um,487921
+talc_slice,wire_length_um,487588

@@ -269,7 +269,7 @@ if {[info exists env(ECO_SETUP)] && $env(ECO_SETUP)} {
   # Memory 2's read data nets, routed round the macro row, take up to 392 ps of wire. Each wire of over 100 ps on
   # a path within 5 ps of missing gets a buffer for its one load, halfway along. Shorter wires keep their route:
   # with 40 ps as the bound, a repeater on 61 ps of wire from place6289 to wire6945, on the path from
-  # bist_pattern[0], routed 9.5 ps slower than the wire alone.
+  # bist_pattern[0], routed 6.6 ps slower than the wire alone.
   set long_wires {}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5] {
     set driver ""

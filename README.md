@@ -45,10 +45,9 @@ checkout of commit 6dfb0be, gave:
 Commit fd8d068 gives each memory collar its own registered copy of that
 select and the pattern bits, to lift the memory slack, and commit 5d6dadc
 forms the pattern behind those flops (`make signoff 10` laid out the first
-alone). `make signoff 12`, on a clean checkout of commit 1fafcbc, which adds
-partial placement blockages under the slice's channel mouths after
-`make signoff 11` had stopped in a global route that sent memory nets round
-the macro row, gave:
+alone). The last layout that went through both sign-off runs is `make
+signoff 12`, on a clean checkout of commit 1fafcbc, which adds partial
+placement blockages under the slice's channel mouths:
 
 - `talc_slice`: SIGNOFF FAIL, 26 checks passed; slack failed by 8.6 ps from
   `bist_pattern[0]` to the pattern flops of collars 5 to 7 and by 1.1 ps at
@@ -58,12 +57,33 @@ the macro row, gave:
   SS, +11.0 ps at FF) among them; only levels failed, which reads the
   slice's verdict;
 - the project's own checks: memory slack failed, 44.1 ps at `u_memory2`'s
-  read data against 50 ps, with every memory's input paths at 51.0 ps or
-  more; scan shift, X propagation, SLVT share, clock tree, outline and flat
-  timing in every mode and corner passed (+6.6 ps setup at SS, +10.0 ps
-  hold at FF; run record `make_signoff_12`).
+  read data against 50 ps; scan shift, X propagation, SLVT share, clock
+  tree, outline and flat timing in every mode and corner passed (run
+  record `make_signoff_12`).
 
-`rtl/` is the design of `make signoff 12`.
+Commit 1eae300 gives the slice's routing ECO a second round after the Vt
+swap, which sizes cells, upsizes buffers and puts repeaters on the long
+wires of the paths that still miss, and keeps M5 out round a router marker
+at a memory pin. `make signoff 13` ran it from the slice's second ECO round
+(the earlier stages are the same as `make signoff 12`'s) through the top's
+flow, and gave:
+
+- `talc_slice`: SIGNOFF FAIL, 27 checks passed, routing among them (no
+  short); slack failed by 5.2 ps from `bist_pattern[0]` to the pattern
+  flops of collars 5 to 7 and by 1.8 ps at `egress_request_words[4]`; hold
+  +1.8 ps at FF;
+- the memory slack check passed: 56.6 ps or more on every memory path;
+- `talc_fas`: a sign-off run without the design-rule check (so no
+  verdict) passed 24 checks, slack among them (+32.7 ps at SS, +12.1 ps at
+  FF), and failed only levels; its whole sign-off run was not made (run
+  record `make_signoff_13`).
+
+Commit 7e49ee5 adds buffers at input pins to that round. Timed in the flow
+on 1eae300's database, it reads -2.2 ps on the `bist_pattern[0]` path and
++8.2 ps at `egress_request_words[4]`; no `make signoff` of it has run. The
+open slice slack is listed in `signoff/pending`.
+
+`rtl/` is the design of `make signoff 12` and `make signoff 13`.
 
 One fault of the same kind as the repairs is open: packets behind a long
 packet of one output are dropped for a full descriptor queue, so throughput
