@@ -966,8 +966,8 @@ judges the new wires on extracted parasitics.
 Open weaknesses
 ---------------
 
-The cases below were found by reasoning over the RTL after the freeze, or by
-the mutant work. One is open. Each of the others was either a real miss, fixed
+The cases below were found by reasoning over the RTL after the freeze, by
+the mutant work, or by a bench case. Two are open. Each of the others was either a real miss, fixed
 by an RTL change for its failing bench case, or turned out to be required
 behaviour, which the interface specification now states and a bench case
 checks. The
@@ -995,6 +995,20 @@ cases run at both levels in the runs named in the testbench plan.
        needs a rewrite that takes the header from the memory after the grant,
        so that a waiting packet needs only its length and flags
      - ``long_packet_queue``, fails (verification plan, section Known
+       misses)
+   * - Current packets stored before the frame start that a forced cutover
+       takes, but not yet posted. The output posts a packet only once the
+       egress has granted the one before it, and the candidate flag of the
+       frame start holds every post from the edge that stores it, so packets
+       stored before it that wait behind the one being sent are discarded
+       with the old current slot at the swap
+     - Open. The interface specification, section Forced cutover, says that
+       the output keeps sending its current flow and cuts over at that frame
+       start, and the model expects the waiting packets to leave before it.
+       Holding only the posts of packets stored from the frame start on
+       needs the slot to compare each post's store order with the
+       candidate's
+     - ``forced_arm_queued``, fails (verification plan, section Known
        misses)
    * - Two cutovers of one output while a packet that the output committed
        to before the first one is still being read

@@ -677,6 +677,13 @@ with the repairs of release 1.3. Each one stays in a default run.
      - with one flow in both slots, the frame start left on port 3 twice
        (packets 4, 5, 5, 6). With a current packet one cycle behind the frame
        start, that packet left first (packets 11, 10)
+   * - ``forced_arm_at_store`` (``gap``)
+     - a forced cutover to the playing flow sends its frame start once,
+       whichever cycle the ``CUTOVER`` write meets its store in (Forced
+       cutover)
+     - with the write started 5 cycles before the frame start's first word,
+       the frame start left on port 3 twice (packets 171, 171, 172), on
+       commit d7652b7 with the case added (seed 1)
    * - ``stored_match_room`` (``nomatch``)
      - a frame start stored before the search starts is found (Matched
        cutover, steps 3 and 4)
@@ -746,10 +753,11 @@ with the repairs of release 1.3. Each one stays in a default run.
 Known misses
 ------------
 
-The case below fails on the current RTL. It stays in the testbench and runs
-with ``+test=long_packet_queue``, and it is left out of the default runs, so
-that sign-off judges the rest. It was run on commit 07cf33c with the case
-added (seed 1).
+The cases below fail on the current RTL. They stay in the testbench, each run
+by its own ``+test=NAME``, and are left out of the default runs, so that
+sign-off judges the rest. ``long_packet_queue`` was run on commit 07cf33c
+with the case added, and ``forced_arm_queued`` on commit d7652b7 with the
+case added and on the commit that adds it (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +773,16 @@ added (seed 1).
        words and by 16 for forty of 5 words. Output 3 dropped 5 and 22 when
        it carried the short packets. The cause and the repair that was tried
        are in the plan, section Open weaknesses
+   * - ``forced_arm_queued``
+     - a forced cutover keeps sending the current flow up to the first frame
+       start stored after the arm (interface specification, section Forced
+       cutover)
+     - the sweep of ``forced_arm_at_store`` with a second frame start G and a
+       packet with the marker right behind the first pair: with the write
+       started at once, frame start 4 left, the cutover took G (packet 6), and
+       packet 5, stored between them and waiting behind packet 4 to be posted,
+       never left. The model reads it as a skipped packet. The plan, section
+       Open weaknesses, gives the cause
 
 Limits
 ------

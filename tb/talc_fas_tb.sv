@@ -3840,6 +3840,57 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // A forced cutover to the playing flow, with the CUTOVER write swept one cycle at a time across the
+  // store of that flow's next frame start F (interface specification, section Forced cutover). Output 3
+  // plays the flow with the same flow pending and no offset, the usual state after a cutover. Each step
+  // writes CUTOVER with arm and force while F and a packet with the marker arrive. Whether the cutover
+  // takes F or waits for the next frame start, which the step sends once the write is acknowledged, each
+  // packet must leave once and in order, and CUTOVERS must rise by one. With
+  // second_frame, a second frame start G and a packet with the marker follow at once, so that a cutover
+  // armed after F's store takes G while the packet between them still waits to be posted.
+  task automatic forced_arm_sweep(bit second_frame);
+    talc_source now;
+    talc_packet packets[$];
+    int idle[$];
+    int expected[$];
+
+    now = new_source(110, 2, 4, 4, 16'($urandom), $urandom);
+    set_pending(3, now.flow, 1'b1, 32'd0);
+    send(packet_of(now, 4, 16, 1'b1));
+    send(packet_of(now, 4, 16, 1'b0));
+    send(packet_of(now, 3, 16, 1'b1));
+    wait_ingress_idle();
+    wait_until_current(3, now.flow);
+    drain();
+    for (int lead = 0; lead < 28; lead++) begin
+      packets = '{packet_of(now, 5, 16, 1'b0), packet_of(now, 3, 16, 1'b1)};
+      idle = '{lead, 0};
+      if (second_frame) begin
+        packets.push_back(packet_of(now, 2, 16, 1'b0));
+        packets.push_back(packet_of(now, 2, 16, 1'b1));
+        idle = '{lead, 0, 0, 0};
+      end
+      fork
+        csr_write_register(output_address(3, CUTOVER), 32'h3);
+        send_watched(3, packets, idle);
+      join
+      expected.delete();
+      foreach (packets[k])
+        expected.push_back(packets[k].id);
+      expect_watched(3, expected, $sformatf("with the forced arm written %0d cycles before the frame start", lead));
+      // A cutover still armed takes the next frame start, so that every step starts unarmed with one
+      // cutover more
+      packets = '{packet_of(now, 4, 16, 1'b0), packet_of(now, 3, 16, 1'b1)};
+      send_watched(3, packets, '{0, 0});
+      expected = '{packets[0].id, packets[1].id};
+      expect_watched(3, expected, $sformatf("after the forced arm written %0d cycles before the frame start", lead));
+      expect_register(output_address(3, CUTOVERS), 32'(lead + 2),
+                      $sformatf("CUTOVERS of output 3 after the arm written %0d cycles before the frame start", lead));
+    end
+    check_output_registers(3);
+    check_spine_counters();
+  endtask
+
   // A matched cutover must find a frame start that the pending slot stored before the search
   // started, although the current slot reaches its reserve of descriptors two cycles into the
   // search. First with the playing flow as pending source, so that the pending slot stores T itself,
@@ -4258,6 +4309,8 @@ module talc_fas_tb;
         "timestamp_before_egress": test_timestamp_before_egress();
         "timestamp_memory_test": test_timestamp_memory_test();
         "forced_cut_point": forced_cut_point();
+        "forced_arm_at_store": forced_arm_sweep(1'b0);
+        "forced_arm_queued": forced_arm_sweep(1'b1);
         "stored_match_room": stored_match_room();
         "burst_cutover": burst_cutover();
         "return_behind_committed": test_return_behind_committed();

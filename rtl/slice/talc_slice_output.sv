@@ -196,10 +196,22 @@ module talc_slice_output
   // cycle. The cycle after a swap is also skipped while SEQUENCE_OFFSET settles.
   // Under a forced cutover the candidate flag itself holds them from the edge that
   // stores the frame start, so that no current packet stored after it is posted.
-  // Only the pending slot raises candidates, so no role select is needed.
+  // Only the pending slot raises candidates, so no role select is needed. A frame
+  // start that commits in the cycle in which force_enable rises is fresh but gets
+  // its candidate flag only one edge later, so the first cycle with force_enable
+  // high holds the posts too.
   logic forced_hold;
+  logic force_enable_last;
 
-  assign forced_hold = force_enable && ((slot_candidate[0] | slot_candidate[1]) != '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_enable_last <= 1'b0;
+    end else begin
+      force_enable_last <= force_enable;
+    end
+  end
+
+  assign forced_hold = force_enable && (!force_enable_last || ((slot_candidate[0] | slot_candidate[1]) != '0));
   assign offer = current_source[8] && (slot_count[current] != '0) && !searching && !waiting && !found
                  && !forced_hold && !swap_event && !bist_active && !bist_end;
 
