@@ -569,6 +569,18 @@ survivors:
   ``in_ready`` falls, so a swap or search start that falls in those cycles
   may equally have come after the test started.
 
+The top-level draw on commit 6aee942 caught 27 of 30 and 18 of 20 of the
+control logic. One survivor was new: the flag of the first cycle of a forced
+arm held at 0 in output 7's post hold, so that the output posts nothing
+while a forced arm waits for a frame start. No case kept a forced arm
+waiting while the current flow went on. ``forced_keeps_current`` (in the
+``nomatch`` run) now arms a forced cutover on every output in turn and
+sends six current packets before the pending source's first frame start;
+each must leave. With the mutant in every output it fails at output 0
+("has not sent stored packet"), and it passes on the RTL. The other
+survivors of that draw are the fresh flag, the grant stop, the running flag
+and the packet start at a refused first word, explained here.
+
 The usual draws on the release 1.3 RTL first caught 28 of 30 in the slice
 and 26 of 30 at the top level, with 19 of 20 of the control logic at both
 levels. With ``grant_stall`` the top level catches 27 of 30 (table above).
@@ -659,7 +671,7 @@ The other four change nothing that the ports can show:
 Design failures
 ---------------
 
-One case fails on the current RTL (Known misses, below). The cases below
+Two cases fail on the current RTL (Known misses, below). The cases below
 failed before an RTL repair and pass since it. The first group came after the freeze, with the
 changes that the plan lists in its section Open weaknesses, and the second
 with the repairs of release 1.3. Each one stays in a default run.

@@ -3840,6 +3840,45 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // Under a forced arm the output keeps sending its current flow until the pending slot stores a frame
+  // start (interface specification, section Forced cutover). On each output in turn, the pending
+  // source sends nothing while six packets of the current flow arrive, and each must leave. The
+  // pending source's frame start then completes the cutover.
+  task automatic forced_keeps_current();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      talc_source now;
+      talc_source next;
+      talc_packet packets[$];
+      int idle[$];
+      int expected[$];
+      int played[$];
+      talc_source playing[$];
+      now = new_source(120 + 2 * o, 2, 4, 4, 16'($urandom), $urandom);
+      next = new_source(121 + 2 * o, 2, 4, 4, 16'($urandom), $urandom);
+      played = '{o};
+      playing = '{now};
+      play(played, playing);
+      arm_forced(o, next.flow);
+      packets.delete();
+      idle.delete();
+      expected.delete();
+      for (int k = 0; k < 6; k++) begin
+        packets.push_back(packet_of(now, 4, 16, k % 2 == 1));
+        idle.push_back(0);
+        expected.push_back(packets[k].id);
+      end
+      send_watched(o, packets, idle);
+      expect_watched(o, expected, "under a forced arm with no pending frame start");
+      send(packet_of(next, 2, 16, 1'b1));
+      send(packet_of(next, 2, 16, 1'b0));
+      wait_ingress_idle();
+      wait_until_current(o, next.flow, 200);
+      drain();
+      check_output_registers(o);
+    end
+    check_spine_counters();
+  endtask
+
   // A forced cutover to the playing flow, with the CUTOVER write swept one cycle at a time across the
   // store of that flow's next frame start F (interface specification, section Forced cutover). Output 3
   // plays the flow with the same flow pending and no offset, the usual state after a cutover. Each step
@@ -4311,6 +4350,7 @@ module talc_fas_tb;
         "forced_cut_point": forced_cut_point();
         "forced_arm_at_store": forced_arm_sweep(1'b0);
         "forced_arm_queued": forced_arm_sweep(1'b1);
+        "forced_keeps_current": forced_keeps_current();
         "stored_match_room": stored_match_room();
         "burst_cutover": burst_cutover();
         "return_behind_committed": test_return_behind_committed();
