@@ -7,11 +7,12 @@ Release 1.3, in progress
 Release 1.3 is a new implementation of both levels from ``rtl/``. The RTL is
 release 1.1's with ``CUTOVER_TIMESTAMP`` at offset ``0x2C`` of each output
 (interface specification, sections Output registers, Cutover timestamp and
-Where requests meet) and eight repairs, each with a bench case in a default
+Where requests meet) and nine repairs, each with a bench case in a default
 run that failed before it (verification plan, section Design failures):
 
 * a forced cutover holds the current slot's posts from the frame start that
-  it takes, so that frame start leaves once;
+  it takes, and in the first cycle of the arm, so that frame start leaves
+  once, also when the ``CUTOVER`` write meets its store;
 * the reserves end a search from its fifth cycle, so a frame start stored
   before the search is found;
 * a takeover, a forced and a matched cutover complete during back-to-back
@@ -25,14 +26,19 @@ run that failed before it (verification plan, section Design failures):
 * ``BIST_STATUS`` sets done and pass at one edge;
 * the register port takes the main reset from one ``reg_clk`` flop.
 
-Pins, outline, budgets and clocks are release 1.1's. The flow changes are
+The memory test's pattern bits carry the even and odd bits of the next
+operation's word one edge ahead of the rest of the bus, and each slice
+registers them beside its pins before its collars copy them (plan, section
+BIST bus). Pins, outline, budgets and clocks are release 1.1's. The flow changes are
 the slice routing ECO's second attempt after a stop on a pin without an
 access point, the memory margin in the slice's clock-tree and
 global-route repairs (run record ``make_signoff_6``), and the routing ECO's
-second round after the Vt swap (run record ``make_signoff_13``). One fault is open:
-packets behind a long packet of one output wait in descriptors, so
-throughput there depends on the depth (plan, section Open weaknesses, and the
-failing case ``long_packet_queue``).
+second round after the Vt swap (run record ``make_signoff_13``). Two faults are open
+(plan, section Open weaknesses): packets behind a long packet of one output
+wait in descriptors, so throughput there depends on the depth (failing case
+``long_packet_queue``), and current packets that wait to be posted when a
+forced cutover stores its frame start are discarded at the swap (failing
+case ``forced_arm_queued``).
 
 Release 1.3 is not signed off yet. ``make signoff`` builds it as it built
 release 1.1, with ``--record`` at both levels. On commit 6dfb0be (run record
@@ -59,7 +65,12 @@ at ``egress_request_words[4]``, routing passed, the memory slack read
 check, failed only levels (+32.7 ps at SS, +12.1 ps at FF); the top's whole
 sign-off run was not made. Commit 7e49ee5 adds buffers at input pins to that round,
 and reads -2.2 ps on the pattern path in the flow's timing of a trial; it
-has no ``make signoff``.
+has no ``make signoff``. Commits 2c70910 (the pattern bits registered
+beside the slice's pins) and 6aee942 (the forced-cutover repair of the
+arm's first cycle) make ``rtl/``. ``make signoff`` of 6aee942 (run record
+``make_signoff_14``) stopped in the slice's global route with 105 overflow,
+after a timing-driven placement that spread the logic along the whole
+strip, so that RTL has no layout.
 
 Release 1.2, not signed off
 ---------------------------

@@ -454,3 +454,14 @@ view, so they are estimates.
      - 0
      - slice 0; top 0 markers, drc not run
      - 487,588 um routed in the slice; routing ECO trials in the record
+   * - ``make_signoff_14``
+     - ``make signoff`` on a clean checkout of 6aee942; the slice's global
+       route stopped with ``GRT-0116``, so neither level was signed off
+     - slice +15.2 after the clock tree's repair with the memory margin
+       (estimate); -311.2 at global placement
+     - -28,417.8 at global placement
+     - slice +15.0 after the clock tree's repair (estimate)
+     - 105 after 50 extra iterations
+     - not routed
+     - 16,245 (55% utilization after the clock tree); 461,000 um HPWL at
+       global placement, against 373,293 for d7652b7

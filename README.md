@@ -25,7 +25,7 @@ and how to rebuild it.
 
 Release 1.3 is release 1.1's design with the read-only register
 `CUTOVER_TIMESTAMP` at offset `0x2C` of each output (interface
-specification, section Cutover timestamp) and eight repairs, each with a
+specification, section Cutover timestamp) and nine repairs, each with a
 bench case in a default run that failed before it (verification plan,
 section Design failures). It is not signed off. `make signoff 9`, on a clean
 checkout of commit 6dfb0be, gave:
@@ -80,15 +80,28 @@ flow, and gave:
 
 Commit 7e49ee5 adds buffers at input pins to that round. Timed in the flow
 on 1eae300's database, it reads -2.2 ps on the `bist_pattern[0]` path and
-+8.2 ps at `egress_request_words[4]`; no `make signoff` of it has run. The
-open slice slack is listed in `signoff/pending`.
++8.2 ps at `egress_request_words[4]`; no `make signoff` of it has run.
 
-`rtl/` is the design of `make signoff 12` and `make signoff 13`.
+Commit 2c70910 sends the memory test's pattern bits one edge ahead of the
+rest of its bus and registers them beside the slice's pins, so that no
+collar flop is timed from a pin, and commit 6aee942 repairs a forced
+cutover whose `CUTOVER` write meets the store of the frame start that it
+takes (case `forced_arm_at_store`). `rtl/` is that design. `make signoff
+14`, on a clean checkout of 6aee942, stopped in the slice's global route
+with 105 overflow after 50 extra iterations: the timing-driven placement
+spread the slice's logic along the whole strip (HPWL 461,000 um against
+373,293 um for d7652b7 with the same flow), so neither level has a layout
+of this RTL (run record `make_signoff_14`). The last finished layouts are
+those of `make signoff 12` (commit 1fafcbc) and `make signoff 13` (commit
+1eae300) above, of the RTL before these two commits. The open slice slack
+and the missing layout are listed in `signoff/pending`.
 
-One fault of the same kind as the repairs is open: packets behind a long
-packet of one output are dropped for a full descriptor queue, so throughput
-there depends on the depth (plan, section Open weaknesses). Its case,
-`long_packet_queue`, fails and is left out of the default runs (verification
+Two faults of the same kind as the repairs are open (plan, section Open
+weaknesses): packets behind a long packet of one output are dropped for a
+full descriptor queue, so throughput there depends on the depth, and
+current packets that wait to be posted when a forced cutover stores its
+frame start are discarded at the swap. Their cases, `long_packet_queue` and
+`forced_arm_queued`, fail and are left out of the default runs (verification
 plan, section Known misses). A pool of descriptors that repairs it passed
 the bench but took the slice to 58.2% utilization against the
 specification's 52% (run record `descriptor_pool_1`).
@@ -159,17 +172,20 @@ by default. Release 1.1's changes:
   counter, and a pending slot refuses and counts a packet that would reach an
   unread committed word.
 
-Release 1.3's repairs add eight cases, listed with what each saw before
+Release 1.3's repairs add nine cases, listed with what each saw before
 its repair in the verification plan, section Design failures. The mutant
 draws of release 1.1 caught 29 of 30 at both levels (19 of 20 control), and
 the second top-level draw 28 of 30 and 19 of 20. The verification plan
 explains each survivor.
 
-One change since has no failing test as its reason, since it keeps the
+Two changes since have no failing test as their reason, since they keep the
 function: the collars' own copies of the memory test's select and pattern
 bits (commits fd8d068 and 5d6dadc), made for the memory slack that the
-project's own check measured. The bench, coverage and mutant draws of CI
-passed on fd8d068 unchanged.
+project's own check measured, and the pattern bits one edge ahead of the
+rest of the memory test's bus, registered beside the slice's pins (commit
+2c70910), made for the slice's slack from those pins. The bench's
+memory-test runs, which plant stuck and pattern-sensitive cells, pass on
+both.
 
 ## Hand-off
 
