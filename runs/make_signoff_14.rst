@@ -105,7 +105,11 @@ scan database (6aee942), 8 threads.
 So the spread does not come from the timing-driven weights alone, nor from
 the boundary registers drifting: the new netlist settles in a worse
 placement at the same settings, and neither change brings it back to
-d7652b7's 373,293 um. The synthesised netlist has 33,476 cells, against
+d7652b7's 373,293 um. Summed by the unit that drives each net, the wire of
+step 2's global placement grew in every unit against d7652b7's: the
+outputs' logic from 7,427 to 17,167 um, the egress from 10,588 to 18,412
+um, the slots from 9,225 to 13,628 um, and gates without a unit name from
+237,041 to 284,813 um. The synthesised netlist has 33,476 cells, against
 33,842 for d7652b7 counted the same way; each collar's pattern flops drive
 only their own collar's gates, as intended.
 
