@@ -210,13 +210,10 @@ already posted are then granted and sent before it rises for the test.
 ``bist_clear`` is a one-cycle pulse that clears the sticky fail flags.
 Each cycle with ``bist_valid`` high is one operation on all eight memories at
 ``bist_addr``: a write when ``bist_write`` is high, otherwise a read, which is
-compared with the expected word when ``bist_check`` is high.
-``bist_pattern`` leads the rest of the bus by one edge: in the cycle before
-an operation it carries that operation's word, ``bist_pattern[0]`` in every
-even bit and ``bist_pattern[1]`` in every odd bit. Equal bits give a solid
-background and unequal bits a checkerboard. The slice registers the pattern
-beside its pins and each collar copies it from that register, so that no
-collar flop is timed from a pin across the slice.
+compared with the expected word when ``bist_check`` is high. Bit ``j`` of the
+written and expected word is
+``bist_pattern[0] ^ (bist_pattern[1] & (j[0] ^ bist_addr[0]))``, so pattern
+``00`` and ``01`` are solid backgrounds and ``10`` and ``11`` checkerboards.
 ``bist_fail[m]`` is the sticky flag of memory ``m`` and reflects every checked
 read within 6 edges after the slice sampled it. When the slice samples
 ``bist_active`` falling, it clears its stored packets, searches, current

@@ -26,10 +26,7 @@ run that failed before it (verification plan, section Design failures):
 * ``BIST_STATUS`` sets done and pass at one edge;
 * the register port takes the main reset from one ``reg_clk`` flop.
 
-The memory test's pattern bits carry the even and odd bits of the next
-operation's word one edge ahead of the rest of the bus, and each slice
-registers them beside its pins before its collars copy them (plan, section
-BIST bus). Pins, outline, budgets and clocks are release 1.1's. The flow changes are
+Pins, outline, budgets and clocks are release 1.1's. The flow changes are
 the slice routing ECO's second attempt after a stop on a pin without an
 access point, the memory margin in the slice's clock-tree and
 global-route repairs (run record ``make_signoff_6``), and the routing ECO's
@@ -65,12 +62,13 @@ at ``egress_request_words[4]``, routing passed, the memory slack read
 check, failed only levels (+32.7 ps at SS, +12.1 ps at FF); the top's whole
 sign-off run was not made. Commit 7e49ee5 adds buffers at input pins to that round,
 and reads -2.2 ps on the pattern path in the flow's timing of a trial; it
-has no ``make signoff``. Commits 2c70910 (the pattern bits registered
-beside the slice's pins) and 6aee942 (the forced-cutover repair of the
-arm's first cycle) make ``rtl/``. ``make signoff`` of 6aee942 (run record
-``make_signoff_14``) stopped in the slice's global route with 105 overflow,
-after a timing-driven placement that spread the logic along the whole
-strip, so that RTL has no layout.
+has no ``make signoff``. Commit 6aee942 adds the forced-cutover repair of
+the arm's first cycle. ``make signoff`` of 6aee942 (run record
+``make_signoff_14``), which also held commit 2c70910's pattern bits
+registered beside the slice's pins, stopped in the slice's global route
+with 105 overflow after a placement that spread the logic along the whole
+strip. Without 2c70910 the slice placed as before, so 2c70910 is
+reverted; ``rtl/`` has no ``make signoff``.
 
 Release 1.2, not signed off
 ---------------------------

@@ -47,8 +47,7 @@ the plan, section Slice ports and timing.
      - one operation on all eight memories of the slice
    * - ``bist_pattern[1:0]``
      - in
-     - the next operation's word, one edge ahead of it: bit 0 in every even
-       bit, bit 1 in every odd bit
+     - background: bit ``j`` is ``pattern[0] ^ (pattern[1] & (j[0] ^ addr[0]))``
    * - ``bist_check``
      - in
      - compare this read
@@ -62,10 +61,10 @@ the plan, section Slice ports and timing.
 Each of the 32 memories has a collar (``talc_slice_collar``) in the channel
 beside its pair. The collar muxes the memory's enable, write, address and
 data between the functional path and the bus, and builds the written word
-from the pattern bits. Each collar registers its own copy of ``bist_active``
-from the slice's pin, at the edge of the slice's input registers, and its own
-copy of the two pattern bits from the slice's pattern register one edge
-later, so that the mux select and the pattern start beside their memory and
+from the pattern bits. Each collar registers its own copy of ``bist_active``,
+of the two pattern bits and of address bit 0 from the slice's pins, at the
+edge of the slice's input registers, and forms the pattern behind those
+flops, so that the mux select and the pattern start beside their memory and
 do not cross the slice from one register. The compare taps ``rd_out`` into registers and does
 not load the read mux: one stage holds the XOR with the expected word folded
 into eight 16-bit partial ORs, and the next sets the sticky flag. A flag

@@ -113,13 +113,21 @@ um, the slots from 9,225 to 13,628 um, and gates without a unit name from
 33,842 for d7652b7 counted the same way; each collar's pattern flops drive
 only their own collar's gates, as intended.
 
+The RTL without the pattern change
+----------------------------------
+
+``make slice-ci`` on a checkout of d7652b7 with only commit 6aee942's
+change to ``talc_slice_output.sv`` (the RTL of 6aee942 without commit
+2c70910) placed the slice at 381,574 um of HPWL, with a worst setup
+estimate of -64.3 ps, like d7652b7. The spread of step 2 thus follows
+2c70910's netlist, and 2c70910 is reverted.
+
 What is open
 ------------
 
-* No layout of the repaired RTL. The cause of the worse placement is not
-  found; trials A to C rule out the two likeliest remedies.
+* No ``make signoff`` of the RTL without 2c70910, which is ``rtl/``. The
+  cause of 2c70910's worse placement is not found; trials A to C rule out
+  the two likeliest remedies. The slack of the pattern path that 2c70910
+  was to remove is open again.
 * The forced-cutover weakness found by ``forced_arm_queued`` (plan, section
   Open weaknesses), and ``long_packet_queue``, stay open.
-* The slice's slack of ``make signoff 13`` was measured on commit 1eae300;
-  the pattern path that it names no longer exists in 6aee942's RTL, but no
-  sign-off of that RTL has run.

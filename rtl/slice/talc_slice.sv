@@ -87,7 +87,6 @@ module talc_slice
   logic         memory_test_valid;
   logic         memory_test_write;
   logic [7:0]   memory_test_address;
-  logic [1:0]   memory_test_pattern;
   logic         memory_test_check;
   logic         memory_test_clear;
 
@@ -126,7 +125,6 @@ module talc_slice
     register_data <= regbus_wdata;
     memory_test_write <= bist_write;
     memory_test_address <= bist_addr;
-    memory_test_pattern <= bist_pattern;
     memory_test_check <= bist_check;
   end
 
@@ -553,7 +551,8 @@ module talc_slice
       .clk              (clk),
       .rst_n            (reset_n),
       .bist_active_pin  (bist_active),
-      .bist_pattern     (memory_test_pattern),
+      .bist_pattern_pin (bist_pattern),
+      .bist_address_pin (bist_addr[0]),
       .bist_valid       (memory_test_valid),
       .bist_write       (memory_test_write),
       .bist_address     (memory_test_address),

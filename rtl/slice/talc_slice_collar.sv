@@ -3,11 +3,12 @@ module talc_slice_collar (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Slice pin, registered here
+  // Slice pins, registered here
   input  logic         bist_active_pin,
+  input  logic [1:0]   bist_pattern_pin,
+  input  logic         bist_address_pin,
 
   // Slice input registers
-  input  logic [1:0]   bist_pattern,
   input  logic         bist_valid,
   input  logic         bist_write,
   input  logic [7:0]   bist_address,
@@ -29,15 +30,16 @@ module talc_slice_collar (
 );
 
   // Select and pattern bits, one copy in each collar
-  // Each collar registers the mux select from the slice's pin at the edge of the slice's own input registers, so
-  // the value is that of the shared register but reaches its 64 to 138 mux cells from beside this memory. From one
-  // register at the pin edge, the select took 672 ps to memory 7 after routing (make signoff 6). The two pattern
-  // bits, the even and the odd bits of the word, lead the rest of the bus by one edge. The slice registers them
-  // beside its pins and each collar copies them from there, a whole cycle across the slice: copied from the pins
-  // like the select, the pattern bits missed setup by 5.2 ps at collars 5 to 7 (make signoff 13). Synthesis would
-  // merge the eight equal copies, hence keep.
+  // Each collar registers the mux select, the two pattern bits and address bit 0 from the slice's pins at the
+  // edge of the slice's own input registers, so the values are those of the shared registers but reach their
+  // 64 to 138 mux cells from beside this memory. From one register at the pin edge, the select took 672 ps to
+  // memory 7 after routing (make signoff 6). The pattern gates stay behind the flops, so that a pin reaches a
+  // collar flop through wire and buffers alone: formed before the flops from bist_addr[0], the odd bit missed
+  // setup by 20.9 ps in collars 3 to 7 (make signoff 10). Synthesis would merge the eight equal copies, hence
+  // keep. Pattern bit j is pattern[0] ^ (pattern[1] & (j[0] ^ address[0])).
   logic       bist_active;
   logic [1:0] pattern;
+  logic       address_bit;
   logic       even_bit;
   logic       odd_bit;
 
@@ -52,11 +54,12 @@ module talc_slice_collar (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    pattern <= bist_pattern;
+    pattern <= bist_pattern_pin;
+    address_bit <= bist_address_pin;
   end
 
-  assign even_bit = pattern[0];
-  assign odd_bit = pattern[1];
+  assign even_bit = pattern[0] ^ (pattern[1] & address_bit);
+  assign odd_bit = pattern[0] ^ (pattern[1] & !address_bit);
 
   // Input mux
   always_comb begin

@@ -75,6 +75,7 @@ module talc_spine_bist (
   logic        valid_q;
   logic        write_q;
   logic [7:0]  addr_q;
+  logic [1:0]  pattern_q;
   logic        check_q;
 
   logic        done_q;
@@ -240,18 +241,9 @@ module talc_spine_bist (
   always_ff @(posedge clk) begin
     write_q <= operation_write;
     addr_q <= address_q;
+    pattern_q <= {background_q, operation_value};
     check_q <= ~operation_write;
   end
-
-  // Word bits of the operation that the registers above take at the next edge: bit 0 is every even bit of the
-  // written and expected word, bit 1 every odd bit. The checkerboard inverts the odd bits on even addresses and
-  // the even bits on odd ones. The pattern thus leads the rest of the bus by one edge, and the slices register it
-  // once more at their pins, so that each collar copies it from a register beside the pins.
-  logic even_bit;
-  logic odd_bit;
-
-  assign even_bit = operation_value ^ (background_q & address_q[0]);
-  assign odd_bit = operation_value ^ (background_q & !address_q[0]);
 
   assign running = state_q != IDLE;
   assign grant_stop = grant_stop_q;
@@ -259,7 +251,7 @@ module talc_spine_bist (
   assign march_valid = valid_q;
   assign march_write = write_q;
   assign march_addr = addr_q;
-  assign march_pattern = {odd_bit, even_bit};
+  assign march_pattern = pattern_q;
   assign march_check = check_q;
   assign march_clear = clear_q;
   assign done = done_q;

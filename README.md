@@ -82,19 +82,20 @@ Commit 7e49ee5 adds buffers at input pins to that round. Timed in the flow
 on 1eae300's database, it reads -2.2 ps on the `bist_pattern[0]` path and
 +8.2 ps at `egress_request_words[4]`; no `make signoff` of it has run.
 
-Commit 2c70910 sends the memory test's pattern bits one edge ahead of the
-rest of its bus and registers them beside the slice's pins, so that no
-collar flop is timed from a pin, and commit 6aee942 repairs a forced
-cutover whose `CUTOVER` write meets the store of the frame start that it
-takes (case `forced_arm_at_store`). `rtl/` is that design. `make signoff
-14`, on a clean checkout of 6aee942, stopped in the slice's global route
-with 105 overflow after 50 extra iterations: the timing-driven placement
-spread the slice's logic along the whole strip (HPWL 461,000 um against
-373,293 um for d7652b7 with the same flow), so neither level has a layout
-of this RTL (run record `make_signoff_14`). The last finished layouts are
-those of `make signoff 12` (commit 1fafcbc) and `make signoff 13` (commit
-1eae300) above, of the RTL before these two commits. The open slice slack
-and the missing layout are listed in `signoff/pending`.
+Commit 6aee942 repairs a forced cutover whose `CUTOVER` write meets the
+store of the frame start that it takes (case `forced_arm_at_store`). With
+it, commit 2c70910 sent the memory test's pattern bits one edge ahead of
+the rest of the bus and registered them beside the slice's pins, so that no
+collar flop was timed from a pin. `make signoff 14`, on a clean checkout of
+6aee942, stopped in the slice's global route with 105 overflow: the
+slice's placement spread along the whole strip (HPWL 461,000 um against
+373,293 um for d7652b7 with the same flow). The same RTL without 2c70910
+placed at 381,574 um, so commit 2c70910 is reverted, and `rtl/` is
+d7652b7's design with the forced-cutover repair (run record
+`make_signoff_14`). No `make signoff` of it has run. The last finished
+layouts are those of `make signoff 12` (commit 1fafcbc) and `make signoff
+13` (commit 1eae300) above. The open slice slack and the missing layout are
+listed in `signoff/pending`.
 
 Two faults of the same kind as the repairs are open (plan, section Open
 weaknesses): packets behind a long packet of one output are dropped for a
@@ -178,14 +179,11 @@ draws of release 1.1 caught 29 of 30 at both levels (19 of 20 control), and
 the second top-level draw 28 of 30 and 19 of 20. The verification plan
 explains each survivor.
 
-Two changes since have no failing test as their reason, since they keep the
+One change since has no failing test as its reason, since it keeps the
 function: the collars' own copies of the memory test's select and pattern
 bits (commits fd8d068 and 5d6dadc), made for the memory slack that the
-project's own check measured, and the pattern bits one edge ahead of the
-rest of the memory test's bus, registered beside the slice's pins (commit
-2c70910), made for the slice's slack from those pins. The bench's
-memory-test runs, which plant stuck and pattern-sensitive cells, pass on
-both.
+project's own check measured. The bench, coverage and mutant draws of CI
+passed on fd8d068 unchanged.
 
 ## Hand-off
 
