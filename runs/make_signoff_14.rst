@@ -122,10 +122,22 @@ change to ``talc_slice_output.sv`` (the RTL of 6aee942 without commit
 estimate of -64.3 ps, like d7652b7. The spread of step 2 thus follows
 2c70910's netlist, and 2c70910 is reverted.
 
+``make slice-final`` then went on in that checkout. The clock tree's
+stage passed, and the first global route ended with no overflow after 32
+extra iterations, with 584,057 um of wire and setup at SS of -405.0 ps
+(estimate, with the memory margin) before repair. The stage then stopped
+inside ``repair_timing -setup``, whose incremental reroute of a repair net
+aborted: ``GRT-0183``, heap underflow during 3D maze routing on
+``net9178``. The installed OpenROAD (26Q2) aborts there. Later OpenROAD
+versions restore the edge and go on instead (OpenROAD pull request 11404).
+The stage was not run again.
+
 What is open
 ------------
 
-* No ``make signoff`` of the RTL without 2c70910, which is ``rtl/``. The
+* No ``make signoff`` of the RTL without 2c70910, which is ``rtl/``; its
+  slice's global-route stage needs a way past ``GRT-0183`` in the repair's
+  incremental reroute. The
   cause of 2c70910's worse placement is not found; trials A to C rule out
   the two likeliest remedies. The slack of the pattern path that 2c70910
   was to remove is open again.

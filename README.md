@@ -92,7 +92,10 @@ slice's placement spread along the whole strip (HPWL 461,000 um against
 373,293 um for d7652b7 with the same flow). The same RTL without 2c70910
 placed at 381,574 um, so commit 2c70910 is reverted, and `rtl/` is
 d7652b7's design with the forced-cutover repair (run record
-`make_signoff_14`). No `make signoff` of it has run. The last finished
+`make_signoff_14`). No `make signoff` of it has run: its slice reached the
+global route without overflow, and the stage then stopped in timing
+repair, where the installed OpenROAD aborted an incremental reroute
+(`GRT-0183`). The last finished
 layouts are those of `make signoff 12` (commit 1fafcbc) and `make signoff
 13` (commit 1eae300) above. The open slice slack and the missing layout are
 listed in `signoff/pending`.
