@@ -37,13 +37,18 @@ ci-top: top-synth
 # to GDS, then the top's whole run, the drop maps, the project's own checks and the hand-off views. The slice's
 # run writes its log to build/signoff/talc_slice.log, shown once it ends. Both runs record their figures in
 # runs/signoff.csv, to be committed with the run's record. It takes hours and runs outside CI.
+# The top is built only on the slice's routed views, named here for both goals: without a final slice
+# database it is not built, and everything after it fails, so the exit status says so.
 signoff:
 	status=0; \
 	$(MAKE) slice-final || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/talc_slice.toml -j $(SIGNOFF_CORES) --record > build/signoff/talc_slice.log 2>&1 & slice_run=$$!; \
-	$(MAKE) slice-views FAS_SLICE_DB=$(SLICE_BUILD)/6_final.odb || status=1; \
-	$(MAKE) top-final || status=1; \
+	if test $$status = 0; then \
+	  $(MAKE) slice-views top-final FAS_SLICE_DB=$(SLICE_BUILD)/6_final.odb || status=1; \
+	else \
+	  echo "make signoff: the slice has no final database, so the top level is not built"; \
+	fi; \
 	wait $$slice_run || status=1; \
 	cat build/signoff/talc_slice.log; \
 	signoff run signoff/talc_fas.toml -j $(TOP_SIGNOFF_CORES) --record || status=1; \

@@ -22,6 +22,15 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.10
 
+# electrical repair on placement parasitics
+# Electrical repair on routed estimates adds long-wire buffers whose nets the installed OpenROAD can't
+# reroute incrementally in this slice: it aborts with GRT-0183, a heap underflow in its 3D maze route, on a
+# buffer west of u_memory0 that drives its wd_in[116]. So that repair runs before the route, and its
+# buffers are routed with everything else. Timing repair and the slew pass below work on routed estimates.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # route
 pin_access
 global_route -congestion_report_file $env(BUILD_DIR)/7_1_congestion.rpt -congestion_iterations 50 -verbose
@@ -30,7 +39,6 @@ global_route -congestion_report_file $env(BUILD_DIR)/7_1_congestion.rpt -congest
 estimate_parasitics -global_routing
 source flow/talc_slice/margins.tcl
 report_corners
-repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_case_analysis [get_ports test_se]
 repair_timing -hold -hold_margin 15 -verbose
