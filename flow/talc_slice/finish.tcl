@@ -5,6 +5,11 @@ source flow/common/checks.tcl
 
 read_db $env(BUILD_DIR)/8_2_eco.odb
 
+# routing keep-outs of global_route.tcl
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # fill
 # Every row is filled, as the deck wants. The fillers carry only the rails, so the routing
 # stands as it is. Each Vt flavour needs its own fillers, since a gap takes the implant of
