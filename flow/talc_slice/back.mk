@@ -58,7 +58,13 @@ $(SLICE_BUILD)/8_2_eco.odb: $(SLICE_BUILD)/8_1_eco.odb $(SLICE_BUILD)/8_1_eco.sp
 	   openroad -no_init -exit $(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/8_2_eco.log 2>&1) || \
 	  (tail -25 $(SLICE_BUILD)/8_2_eco.log; false)
 
-$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_2_eco.odb $(SLICE_FLOW)/finish.tcl
+# Nets at the router's last markers, routed again with vias kept off the memory sides at them
+# (see route_repair.tcl)
+$(SLICE_BUILD)/8_3_repair.odb: $(SLICE_BUILD)/8_2_eco.odb $(SLICE_FLOW)/route_repair.tcl
+	REPAIR_INPUT=8_2_eco REPAIR_OUTPUT=8_3_repair \
+	  $(call slice_stage,$(SLICE_FLOW)/route_repair.tcl,$(SLICE_BUILD)/8_3_repair.log)
+
+$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_3_repair.odb $(SLICE_FLOW)/finish.tcl
 	$(call slice_stage,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/8_final.log)
 
 # Hand-off names that sign-off and the top level read

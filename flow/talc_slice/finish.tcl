@@ -3,12 +3,7 @@
 source flow/common/session.tcl
 source flow/common/checks.tcl
 
-read_db $env(BUILD_DIR)/8_2_eco.odb
-
-# routing keep-outs of global_route.tcl
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
+read_db $env(BUILD_DIR)/8_3_repair.odb
 
 # fill
 # Every row is filled, as the deck wants. The fillers carry only the rails, so the routing

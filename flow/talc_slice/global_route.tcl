@@ -31,31 +31,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# keep-outs along the memories' sides
-# The memory's M4 obstruction is wide metal, which wants 72 nm of space, but the router lands M3 and M5 vias
-# closer than that to the memory's side. The M4 enclosure of such a via stood 17 nm from u_memory3's pin edge
-# in make signoff 16, and each routing ECO only moved the marker along that edge. So M3 and M5 are kept out of
-# a strip of 96 nm beside both sides of every memory. With only that, one net ran up M5 over u_memory2 92 nm
-# inside its edge and crossed the obstruction on M4 to reach its pin, so M5 is also kept out of the memory's
-# outer 1 um. The keep-outs stay through every routing stage, and finish.tcl removes them. M4 stays free,
-# since the pins are reached on it.
-set block [ord::get_db_block]
-set strip [ord::microns_to_dbu 0.096]
-set inside [ord::microns_to_dbu 1.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer {M3 M5} depth [list 0 $inside] {
-    set routing [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $routing [expr {[$box xMin] - $strip}] [$box yMin] \
-      [expr {[$box xMin] + $depth}] [$box yMax]
-    odb::dbObstruction_create $block $routing [expr {[$box xMax] - $depth}] [$box yMin] \
-      [expr {[$box xMax] + $strip}] [$box yMax]
-  }
-}
-
 # route
 # The resistance-aware mode gives the nets of the worst paths first claim on the channels between the
 # memories. Without it, the overflow passes took 27 of memory 2's read data nets round the macro row,
@@ -63,6 +38,7 @@ foreach inst [$block getInsts] {
 pin_access
 global_route -congestion_report_file $env(BUILD_DIR)/7_1_congestion.rpt -congestion_iterations 50 \
   -resistance_aware -verbose
+set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
