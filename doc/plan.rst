@@ -569,6 +569,19 @@ router sent nets of memory 2 round by the pin escape and the north corridor,
 8.1 um deep and 6 um wider than the channel on each side, therefore lies under
 each mouth during global placement, and is removed after it.
 
+The memory's M4 obstruction counts as wide metal, which wants 72 nm of
+space, and the router can land M3 and M5 vias closer than that to a memory's
+side, or run M5 just inside the memory and cross the obstruction on M4 to
+reach a pin. Rerouting the marker's net alone only moved such a marker along
+the side (``make signoff 16``). So the slice's last routing stage takes every
+memory side that still has a marker, keeps M3 and M5 out of a 96 nm strip
+beside it and M5 out of the memory's outer 1 um, and routes again the marker's
+nets and every net with M3 or M5 wire there. M4 stays free, since the pins are
+reached on it. The same keep-outs along every memory side from the global
+route on left the detailed route clean, but the routing ECO then took a new
+net 606 um round the memories, 702 ps late at SS (run record
+``make_signoff_17``).
+
 About 485 signal pins sit on M4 along the pin edge. At a pitch of 0.24 um
 they need 116 um of the 143 um edge. ``clk`` sits at mid-height. The register,
 BIST and test groups are at the north end of the edge, next to the BIST bus in
@@ -988,9 +1001,12 @@ cases run at both levels in the runs named in the testbench plan.
        128 words of 5-word packets need 26 of them. A pool of 24 such
        descriptors shared by a slice's two outputs passed the bench, but took
        the slice to 58.2% utilization at global placement against the
-       specification's 52% (run record ``descriptor_pool_1``). Closing it
-       needs a rewrite that takes the header from the memory after the grant,
-       so that a waiting packet needs only its length and flags
+       specification's 52% (run record ``descriptor_pool_1``). A waiting
+       list of 24 entries of length and flags for each output, with the
+       header read from the memory after the grant, passed the bench too, but
+       took the slice to 54.8% and skipped a matched search while the list
+       held packets (run record ``waiting_list_1``). Closing it needs a
+       cheaper store of waiting packets than either, or a larger slice
      - ``long_packet_queue``, fails (verification plan, section Known
        misses)
    * - Current packets stored before the frame start that a forced cutover

@@ -381,6 +381,17 @@ view, so they are estimates.
      - 0
      - not routed
      - 6,244 um\ :sup:`2` of placed cells (4,751 without the pool)
+   * - ``waiting_list_1``
+     - slice trial of a waiting list of packet lengths for each output, on
+       ebe5b17's flow; placed only, and dropped for the slice's utilization
+       (54.8% against 52 +/- 2%)
+     - -74.6 after global placement, before repair
+     - -1,797 (same)
+     - not reached
+     - not routed
+     - not routed
+     - 5,064 um\ :sup:`2` of cells at global placement (4,581 without the
+       list)
    * - ``make_signoff_8``
      - ``make signoff`` on a clean checkout of 07cf33c (collar copies of the
        memory test's select, no slice setup check from ``test_si``); stopped
@@ -485,3 +496,13 @@ view, so they are estimates.
      - 0 (slice)
      - slice 1 marker
      - slice 4,976.8 cell area, 492,363 um routed
+   * - ``make_signoff_17``
+     - ``make signoff`` on a clean checkout of fc8c9b4 (routing keep-outs
+       along every memory side); stopped in the second routing ECO
+     - slice -702.2 after the Vt swap (a new net routed 606.6 um round the
+       memories in the first routing ECO)
+     - -39,216.1 (same)
+     - slice +4.9 at the first routing ECO
+     - 0
+     - slice 0 after the detailed route
+     - slice 570,721 um globally routed
