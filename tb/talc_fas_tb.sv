@@ -3930,6 +3930,64 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // A forced cutover must send every current packet stored before the pending slot's frame start F,
+  // even those still waiting to be posted behind the packet being sent (interface specification,
+  // section Forced cutover). The current flow sends a 32-word packet A and two 2-word packets B and
+  // C, and F follows C after a gap swept from 0 to 48 cycles, then a packet with the marker M. A, B,
+  // C, F and M must leave once and in that order. Output 4 has another flow pending, whose last
+  // packet had the marker. Output 6 has the playing flow pending, which sends a frame start ahead of
+  // the arm, so that C carries the marker and F is the flow's own next frame start.
+  task automatic forced_queued_behind();
+    int outputs[2] = '{4, 6};
+    foreach (outputs[variant]) begin
+      int o;
+      bit own;
+      talc_source flows[2];
+      o = outputs[variant];
+      own = variant == 1;
+      flows[0] = new_source(130 + 2 * variant, 2, 4, 4, 16'($urandom), $urandom);
+      flows[1] = own ? flows[0] : new_source(131 + 2 * variant, 2, 4, 4, 16'($urandom), $urandom);
+      begin
+        int played[$];
+        talc_source playing[$];
+        played = '{o};
+        playing = '{flows[0]};
+        play(played, playing);
+      end
+      for (int step = 0; step < 25; step++) begin
+        talc_source now;
+        talc_source next;
+        talc_packet packets[$];
+        int idle[$];
+        int expected[$];
+        bit [31:0] cutovers;
+        now = flows[step % 2];
+        next = flows[(step + 1) % 2];
+        csr_read_register(output_address(o, CUTOVERS), cutovers);
+        set_pending(o, next.flow, 1'b1, 32'd0);
+        // The packet before A must close a frame of the pending source, or open one of the playing flow
+        send(packet_of(next, 1, 12, !own));
+        wait_ingress_idle();
+        csr_write_register(output_address(o, CUTOVER), 32'h3);
+        packets = '{packet_of(now, 32, 16, 1'b0), packet_of(now, 2, 16, 1'b0), packet_of(now, 2, 16, own),
+                    packet_of(next, 4, 16, 1'b0), packet_of(next, 2, 16, 1'b1)};
+        idle = '{0, 0, 0, 2 * step, 0};
+        send_watched(o, packets, idle);
+        expected.delete();
+        foreach (packets[k])
+          expected.push_back(packets[k].id);
+        expect_watched(o, expected, $sformatf("with %s pending and the frame start %0d cycles behind C",
+                                              own ? "the playing flow" : "another flow", 2 * step));
+        if (!own)
+          wait_until_current(o, next.flow, 100);
+        expect_register(output_address(o, CUTOVERS), cutovers + 1,
+                        $sformatf("CUTOVERS of output %0d with the frame start %0d cycles behind C", o, 2 * step));
+      end
+      check_output_registers(o);
+    end
+    check_spine_counters();
+  endtask
+
   // A matched cutover must find a frame start that the pending slot stored before the search
   // started, although the current slot reaches its reserve of descriptors two cycles into the
   // search. First with the playing flow as pending source, so that the pending slot stores T itself,
@@ -4349,7 +4407,11 @@ module talc_fas_tb;
         "timestamp_memory_test": test_timestamp_memory_test();
         "forced_cut_point": forced_cut_point();
         "forced_arm_at_store": forced_arm_sweep(1'b0);
-        "forced_arm_queued": forced_arm_sweep(1'b1);
+        "forced_arm_queued": begin
+          forced_arm_sweep(1'b1);
+          next_case();
+          forced_queued_behind();
+        end
         "forced_keeps_current": forced_keeps_current();
         "stored_match_room": stored_match_room();
         "burst_cutover": burst_cutover();
