@@ -3968,6 +3968,8 @@ module talc_fas_tb;
         // The packet before A must close a frame of the pending source, or open one of the playing flow
         send(packet_of(next, 1, 12, !own));
         wait_ingress_idle();
+        // The model must see that packet stored before the arm, or it may read its egress as the cutover
+        wait_cycles(20);
         csr_write_register(output_address(o, CUTOVER), 32'h3);
         packets = '{packet_of(now, 32, 16, 1'b0), packet_of(now, 2, 16, 1'b0), packet_of(now, 2, 16, own),
                     packet_of(next, 4, 16, 1'b0), packet_of(next, 2, 16, 1'b1)};
