@@ -347,6 +347,23 @@ stopped. The offsets change as for a matched cutover. A frame start that the
 pending slot discards before the cutover takes effect is no candidate, and the
 next one is taken.
 
+Every packet that the current slot stored before that frame start belongs to
+the current flow up to the join, so it is sent once, in order, ahead of the
+frame start, whether the pending source is another flow or the playing flow
+itself. Packets that the current slot stores from the frame start on are not
+sent. The cutover takes effect at the frame start all the same, so behind a
+closed egress the registers show it while those packets still wait. They are
+sent with the offsets that applied before the cutover and count as sent at the
+cutover, so ``SEQUENCE_OFFSET`` follows the last of them. The old current slot
+keeps them when it turns pending, and it stores nothing and offers no
+candidate until the output has committed to the last of them. A write of
+``PENDING_SOURCE`` does not discard them, and another cutover of the output
+waits until then too. A memory test discards those that the output has not
+yet committed to, like other stored packets. For example, with output 4 playing flow 60
+and flow 61 pending, a 32-word packet A of flow 60 and two 2-word packets B
+and C, then a frame start of flow 61, leave as A, B, C and the frame start,
+however closely the frame start follows C.
+
 Output with no current source
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -362,8 +379,10 @@ After a cutover
 
 In every cutover the two slots swap roles. The new current slot keeps the
 matched packet and the packets stored after it, and discards older ones. The
-new pending slot discards all it held and starts storing at the next first
-word of ``PENDING_SOURCE``. ``PENDING_SOURCE`` is not changed, so it names the
+new pending slot discards all it held, apart from the current packets that a
+forced cutover sends ahead of its frame start (Forced cutover), and starts
+storing at the next first word of ``PENDING_SOURCE`` once the output has
+committed to the last of those. ``PENDING_SOURCE`` is not changed, so it names the
 flow now playing until software writes it again. ``CURRENT_SOURCE`` takes the
 pending source, ``CUTOVERS`` counts one, and ``arm`` and ``force`` are
 cleared.
@@ -553,8 +572,9 @@ Where requests meet
    * - write of ``CUTOVER`` while a search runs
      - with ``arm`` set: the search goes on, with ``force`` as written taking
        effect at once. ``T`` stays held, and the first frame start stored
-       after the write is taken as well as a match. With ``arm`` clear: the
-       search is abandoned as above
+       after the write is taken as well as a match. Either cutover joins the
+       streams at ``T``, so ``T`` and the current packets behind it are not
+       sent. With ``arm`` clear: the search is abandoned as above
    * - write of ``CUTOVER`` with ``arm`` set after a frame end was sent and
        before ``T``
      - the frame end is kept and the search starts from ``T``

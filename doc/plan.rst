@@ -977,7 +977,7 @@ Open weaknesses
 ---------------
 
 The cases below were found by reasoning over the RTL after the freeze, by
-the mutant work, or by a bench case. Two are open. Each of the others was either a real miss, fixed
+the mutant work, or by a bench case. One is open. Each of the others was either a real miss, fixed
 by an RTL change for its failing bench case, or turned out to be required
 behaviour, which the interface specification now states and a bench case
 checks. The
@@ -1015,18 +1015,13 @@ cases run at both levels in the runs named in the testbench plan.
        frame start holds every post from the edge that stores it, so packets
        stored before it that wait behind the one being sent are discarded
        with the old current slot at the swap
-     - Open. The interface specification, section Forced cutover, says that
-       the output keeps sending its current flow and cuts over at that frame
-       start, and the model expects the waiting packets to leave before it.
-       Holding only the posts of packets stored from the frame start on
-       needs the slot to compare each post's store order with the
-       candidate's. A count of the packets ahead of the frame start, posted
-       before the swap, is not enough on its own: with the egress closed
-       those packets are never granted, so the swap never comes, and the
-       ``forced`` and ``race`` runs require a forced cutover to complete
-       there too
-     - ``forced_arm_queued``, fails (verification plan, section Known
-       misses)
+     - Fixed. The output counts the current packets stored before the frame
+       start, and the swap keeps them in the old slot, which posts them with
+       the old offsets ahead of the new current slot and stores nothing until
+       then, so the cutover still completes behind a closed egress (interface
+       specification, section Forced cutover)
+     - ``forced_arm_queued`` (``gap`` run), failed with another flow pending,
+       passes
    * - Two cutovers of one output while a packet that the output committed
        to before the first one is still being read
      - Required behaviour (interface specification, section Outputs, slots
@@ -1081,3 +1076,9 @@ flow's synthesis the slice had 31,404 cells (14,923 um\ :sup:`2` with the
 memories) before them, 31,467 with the first and 31,266 (14,904
 um\ :sup:`2`) with both, so the cost is lost in the variation of the
 synthesis.
+
+The repair of ``forced_arm_queued`` adds 112 flops to the slice: per output,
+the count of packets ahead of the frame start and the two offsets that the
+kept packets leave with, and per slot the count of kept packets. The flow's
+synthesis gave 15,168.8 um\ :sup:`2` for the slice before it and 15,314.8
+um\ :sup:`2` with it (1,166 cells more).

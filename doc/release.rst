@@ -35,12 +35,12 @@ slice's electrical repair before its global route, since the installed
 OpenROAD aborted the incremental reroute of a net that that repair added on
 routed estimates (run record ``make_signoff_15``), and the global route in
 resistance-aware mode with only new and resized cells moved by legalizing
-after repair (run record ``make_signoff_16``). Two faults are open
-(plan, section Open weaknesses): packets behind a long packet of one output
-wait in descriptors, so throughput there depends on the depth (failing case
-``long_packet_queue``), and current packets that wait to be posted when a
-forced cutover stores its frame start are discarded at the swap (failing
-case ``forced_arm_queued``).
+after repair (run record ``make_signoff_16``). One fault is open (plan,
+section Open weaknesses): packets behind a long packet of one output wait in
+descriptors, so throughput there depends on the depth (failing case
+``long_packet_queue``). Current packets that wait to be posted when a forced
+cutover stores its frame start are now kept and sent ahead of it (case
+``forced_arm_queued``), which is not yet in the layout of that run.
 
 Release 1.3 is not signed off. ``make signoff`` builds it as it built
 release 1.1, with ``--record`` at both levels. Its layout is that of

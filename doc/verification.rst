@@ -178,16 +178,22 @@ Runs
        follows a post of the current flow by two cycles. Last, behind a closed
        egress, one output of each slice fills its current ring exactly (32
        words committed to sending, then four packets of 120 words) and cuts
-       over by force. The next packet of the new source reaches the slot that
-       still protects the committed packet. A new pending source then sends
-       five packets of 120 words. The cleared slot restarts right behind the
-       committed packet, so the fourth packet ends at its first word and the
-       fifth must not be stored. The committed packet must leave intact when
-       the egress opens. Four passes use every slot. ``restart_room`` repeats
-       this in four passes over every slot, with the new pending source sent
-       as four one-packet frames of 120 words. A forced cutover is armed after
-       the third, so it must take the fourth, which ends at the committed
-       packet's first word. The ``committed_room`` case sends six packets on
+       over by force. The four packets were stored before the frame start, so
+       the old slot keeps them. The next packet of the new source reaches that
+       slot, and a new pending source then sends five packets of 120 words,
+       none of which may be stored over the kept packets. The committed
+       packet and the kept ones must leave intact and ahead of the new source
+       when the egress opens. Four passes use every slot. ``restart_room``
+       commits a 32-word packet in four passes over every slot, cuts over by
+       force, and fills the new pending slot behind that packet with four
+       packets of 120 words of a spacer source. A new pending source, sent as
+       four one-packet frames of 120 words, clears the slot, which restarts
+       right behind the committed packet. A forced cutover is armed after the
+       third, so it must take the fourth, which ends at the committed packet's
+       first word. ``pending_room`` keeps four packets of 120 words behind a
+       committed one at a forced cutover with the egress closed, so a second
+       forced cutover cannot take the next frame start until the egress
+       opens. The ``committed_room`` case, after the same spacer, sends six packets on
        outputs 0, 2, 4 and 7 (the last two cut over once more first, so that
        the committed packet lies in the other slot of the pair) and checks the
        rule exactly at the ports: ``OVERRUN_DROPS`` reads 2 right after the
@@ -671,7 +677,7 @@ The other four change nothing that the ports can show:
 Design failures
 ---------------
 
-Two cases fail on the current RTL (Known misses, below). The cases below
+One case fails on the current RTL (Known misses, below). The cases below
 failed before an RTL repair and pass since it. The first group came after the freeze, with the
 changes that the plan lists in its section Open weaknesses, and the second
 with the repairs of release 1.3. Each one stays in a default run.
@@ -689,6 +695,17 @@ with the repairs of release 1.3. Each one stays in a default run.
      - with one flow in both slots, the frame start left on port 3 twice
        (packets 4, 5, 5, 6). With a current packet one cycle behind the frame
        start, that packet left first (packets 11, 10)
+   * - ``forced_arm_queued`` (``gap``)
+     - every current packet stored before the frame start that a forced
+       cutover takes is sent once, ahead of it, with another flow or the
+       playing flow pending (interface specification, section Forced cutover)
+     - a 32-word packet A and 2-word packets B and C, then the frame start
+       swept 0 to 48 cycles behind C. On commit ebe5b17 with the case added,
+       output 4 sent A, B and the frame start in each of the first five steps
+       (0 to 8 cycles behind C), C never left, and the run stopped at its
+       error limit before output 6. The sweep of ``forced_arm_at_store`` with
+       a second frame start lost packet 5, between the two frame starts, in
+       its first step
    * - ``forced_arm_at_store`` (``gap``)
      - a forced cutover to the playing flow sends its frame start once,
        whichever cycle the ``CUTOVER`` write meets its store in (Forced
@@ -765,11 +782,10 @@ with the repairs of release 1.3. Each one stays in a default run.
 Known misses
 ------------
 
-The cases below fail on the current RTL. They stay in the testbench, each run
-by its own ``+test=NAME``, and are left out of the default runs, so that
-sign-off judges the rest. ``long_packet_queue`` was run on commit 07cf33c
-with the case added, and ``forced_arm_queued`` on commit d7652b7 with the
-case added and on the commit that adds it (seed 1).
+The case below fails on the current RTL. It stays in the testbench, run by its
+own ``+test=NAME``, and is left out of the default runs, so that sign-off
+judges the rest. ``long_packet_queue`` was run on commit 07cf33c with the case
+added.
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +801,6 @@ case added and on the commit that adds it (seed 1).
        words and by 16 for forty of 5 words. Output 3 dropped 5 and 22 when
        it carried the short packets. The cause and the repair that was tried
        are in the plan, section Open weaknesses
-   * - ``forced_arm_queued``
-     - a forced cutover keeps sending the current flow up to the first frame
-       start stored after the arm (interface specification, section Forced
-       cutover)
-     - the sweep of ``forced_arm_at_store`` with a second frame start G and a
-       packet with the marker right behind the first pair: with the write
-       started at once, frame start 4 left, the cutover took G (packet 6), and
-       packet 5, stored between them and waiting behind packet 4 to be posted,
-       never left. The model reads it as a skipped packet. The plan, section
-       Open weaknesses, gives the cause
 
 Limits
 ------
@@ -827,6 +833,12 @@ The following is not checked, or only loosely:
   a pending slot just after a swap arrived before or after it, so it holds it
   as open, and the main case does not use the slot's contents afterwards. The
   ``pending_room`` case, in the same run, checks that packet's forced cutover.
+* After a forced cutover that the registers show before the egress does, the
+  model cannot tell when the output commits to the last of the current
+  packets kept ahead of the frame start, so packets of the pending source
+  that arrive before that packet leaves are open. A current packet whose
+  store may fall on either side of the frame start's may be sent ahead of it
+  or not.
 * In a pending slot that may hold committed words, the model does not know
   how far the lane has read ahead, so it keeps the packet that may meet them
   open. ``committed_room`` reads the exact count from the ports.

@@ -226,14 +226,22 @@ package talc_model_pkg;
     bit pending_loose;
     longint idle_since;
 
-    // Head of the current slot when a cutover showed in the registers first. The output may have
-    // committed to it before the swap, and then sends it with the offsets of that time. One such
-    // packet is followed at a time, so a design that commits to a second one before the first
-    // has left fails here.
-    talc_packet carried;
-    bit [15:0] carried_sequence_offset;
-    bit [31:0] carried_current_offset;
+    // Packets of an old current slot that leave ahead of the new one when a cutover showed in the
+    // registers first, each with the offsets of its cutover. After a matched cutover this is the
+    // head packet, which the output committed to before the swap. After a forced cutover it is
+    // every current packet stored before the frame start, which counts as sent, and the pending
+    // slot stores nothing until the output has committed to the last of them (keep_open). Any
+    // other cutover carries the head packet, which the output may have committed to, and the
+    // sequence offset follows it only once it leaves (carried_adjust).
+    talc_packet carried[$];
+    bit [15:0] carried_sequence_offset[$];
+    bit [31:0] carried_current_offset[$];
     bit [15:0] carried_last_sequence;
+    bit carried_adjust;
+    bit keep_open;
+
+    // force written while a search may run, whose T stays held as the join
+    bit forced_in_search;
 
     // search state
     bit marker_seen;
@@ -287,7 +295,12 @@ package talc_model_pkg;
       protect_words = 0;
       pending_loose = 0;
       idle_since = cycle;
-      carried = null;
+      carried.delete();
+      carried_sequence_offset.delete();
+      carried_current_offset.delete();
+      carried_adjust = 0;
+      keep_open = 0;
+      forced_in_search = 0;
       marker_seen = 0;
       marker_sure = 0;
       marker_open = 0;
@@ -325,7 +338,7 @@ package talc_model_pkg;
       head_seen = 0;
       if (!lean && egress_remaining > 0)
         count++;
-      if (!lean && carried != null)
+      if (!lean && carried.size() > 0)
         count++;
       foreach (current_list[i]) begin
         talc_entry e;
@@ -345,8 +358,8 @@ package talc_model_pkg;
     function int world_used(bit lean);
       int sum;
       sum = egress_remaining;
-      if (!lean && carried != null)
-        sum += carried.words;
+      if (!lean && carried.size() > 0)
+        sum += carried[0].words;
       foreach (current_list[i]) begin
         talc_entry e;
         e = current_list[i];
@@ -612,7 +625,7 @@ package talc_model_pkg;
       // pending slot
       if (out.pending_enable && out.pending_flow == p.flow) begin
         status_t status;
-        status = (cycle + SLOT_MIN > out.source_late) ? STORED : MAYBE;
+        status = (cycle + SLOT_MIN > out.source_late && !out.keep_open) ? STORED : MAYBE;
         pending_store(out, p, status, cycle);
       end
 
@@ -821,7 +834,7 @@ package talc_model_pkg;
           talc_entry c;
           c = out.pending_list[i];
           if (c.packet.frame_start && c.status == STORED && c.complete && c.seen_early > out.arm_late
-              && !c.discarded && c.commit_late + LIVE_BOUND / 4 < cycle) begin
+              && !c.discarded && c.commit_late + LIVE_BOUND / 4 < cycle && y.commit_early >= c.commit_late) begin
             return $sformatf("forced cutover to frame start %0d not taken %0d cycles after it was stored",
                              c.packet.id, cycle - c.commit_late);
           end
@@ -935,19 +948,44 @@ package talc_model_pkg;
           index = i;
       swap_early = out.pending_list[index].commit_early;
       swap_late = cycle - SWAP_MIN;
-      if (!sent && out.carried == null) begin
+      if (!sent && out.arm && out.force_cutover && out.current_valid && !out.forced_in_search) begin
+        // a forced cutover keeps every current packet stored before the frame start, and they
+        // count as sent, so the new sequence follows the last of them. Out of a search, T is the
+        // join and stays held.
+        bit kept;
+        kept = 0;
+        foreach (out.current_list[i]) begin
+          talc_entry y;
+          y = out.current_list[i];
+          if (y.status != DROPPED && y.complete && y.commit_early < out.pending_list[index].commit_late) begin
+            out.carried.push_back(y.packet);
+            out.carried_sequence_offset.push_back(out.sequence_offset);
+            out.carried_current_offset.push_back(out.current_offset);
+            out.last_sequence = y.packet.sequence_number + out.sequence_offset;
+            kept = 1;
+          end
+        end
+        if (kept)
+          out.keep_open = 1;
+      end else if (!sent && out.carried.size() == 0) begin
         talc_entry y;
         y = out.head();
         if (y != null && y.complete) begin
-          out.carried = y.packet;
-          out.carried_sequence_offset = out.sequence_offset;
-          out.carried_current_offset = out.current_offset;
+          out.carried.push_back(y.packet);
+          out.carried_sequence_offset.push_back(out.sequence_offset);
+          out.carried_current_offset.push_back(out.current_offset);
           out.carried_last_sequence = out.last_sequence;
+          out.carried_adjust = 1;
         end
       end
 
-      // words of a committed packet that the new pending slot may still have to read
-      out.protect_words = sent ? 0 : out.egress_remaining + (out.carried != null ? out.carried.words : 0);
+      // words of committed or kept packets that the new pending slot may still have to read
+      out.protect_words = 0;
+      if (!sent) begin
+        out.protect_words = out.egress_remaining;
+        foreach (out.carried[k])
+          out.protect_words += out.carried[k].words;
+      end
       out.protect_possible = out.protect_words > 0;
       for (int i = index; i < out.pending_list.size(); i++) begin
         talc_entry e;
@@ -985,6 +1023,7 @@ package talc_model_pkg;
       out.cutover_packet = p;
       out.arm = 0;
       out.force_cutover = 0;
+      out.forced_in_search = 0;
       out.marker_seen = 0;
       out.abandon_possible = 0;
       out.current_list = kept;
@@ -1020,15 +1059,15 @@ package talc_model_pkg;
       bit [15:0] sent_sequence;
       out = outputs[port];
       y = out.head();
-      if (y == null || y.status != STORED || !y.complete || !y.packet.marker || out.carried != null
+      if (y == null || y.status != STORED || !y.complete || !y.packet.marker || out.carried.size() > 0
           || out.egress_remaining > 0)
         return $sformatf("output %0d shows a matched cutover without a stored frame end to commit to", port);
 
       sent_sequence = y.packet.sequence_number + out.sequence_offset;
-      out.carried = y.packet;
-      out.carried_sequence_offset = out.sequence_offset;
-      out.carried_current_offset = out.current_offset;
-      out.carried_last_sequence = sent_sequence;
+      out.carried.push_back(y.packet);
+      out.carried_sequence_offset.push_back(out.sequence_offset);
+      out.carried_current_offset.push_back(out.current_offset);
+      out.carried_adjust = 0;
       out.last_sequence = sent_sequence;
       while (out.current_list[0] != y)
         void'(out.current_list.pop_front());
@@ -1075,21 +1114,45 @@ package talc_model_pkg;
       end
 
       // committed before a cutover that showed in the registers, so the later swaps counted it as sent
-      if (out.carried != null && out.carried == p) begin
+      if (out.carried.size() > 0 && out.carried[0] == p) begin
         bit [15:0] sent_sequence;
-        sent_sequence = p.sequence_number + out.carried_sequence_offset;
-        out.sequence_offset += sent_sequence - out.carried_last_sequence;
-        out.last_sequence = sent_sequence;
-        start_sequence_offset = out.carried_sequence_offset;
-        start_current_offset = out.carried_current_offset;
+        sent_sequence = p.sequence_number + out.carried_sequence_offset[0];
+        start_sequence_offset = out.carried_sequence_offset.pop_front();
+        start_current_offset = out.carried_current_offset.pop_front();
+        void'(out.carried.pop_front());
+        if (out.carried_adjust) begin
+          out.sequence_offset += sent_sequence - out.carried_last_sequence;
+          out.last_sequence = sent_sequence;
+          out.carried_adjust = 0;
+        end
+        if (out.carried.size() == 0) begin
+          if (out.keep_open)
+            out.source_late = cycle;
+          out.keep_open = 0;
+        end
         start_cutover = 0;
-        out.carried = null;
         out.egress_remaining = p.words;
         out.idle_since = cycle;
         return p;
       end
-      out.carried = null;
+      out.carried.delete();
+      out.carried_sequence_offset.delete();
+      out.carried_current_offset.delete();
+      out.carried_adjust = 0;
+      out.keep_open = 0;
       cutover_error = check_cutover(out, p, cycle);
+      if (cutover_error == "" && out.arm && out.force_cutover && out.current_valid && !out.forced_in_search) begin
+        talc_entry c;
+        foreach (out.pending_list[i])
+          if (out.pending_list[i].packet == p)
+            c = out.pending_list[i];
+        foreach (out.current_list[i]) begin
+          talc_entry e;
+          e = out.current_list[i];
+          if (cutover_error == "" && e.status == STORED && e.complete && e.commit_late < c.commit_early)
+            cutover_error = $sformatf("current packet %0d, stored before the frame start, was not sent", e.packet.id);
+        end
+      end
       if (cutover_error == "") begin
         take_cutover(out, p, cycle);
       end else begin
@@ -1134,7 +1197,7 @@ package talc_model_pkg;
       word_cycles.push_back(cycle);
       if (out.egress_remaining > 0)
         out.egress_remaining--;
-      if (out.egress_remaining == 0 && out.carried == null)
+      if (out.egress_remaining == 0 && out.carried.size() == 0)
         out.protect_possible = 0;
       if (last) begin
         egress_events.push_back(cycle);
@@ -1189,6 +1252,7 @@ package talc_model_pkg;
           y = out.head();
           if (!data[0] && out.searching_possible(y))
             out.abandon_possible = 1;
+          out.forced_in_search = data[0] && data[1] && (out.forced_in_search || out.searching_possible(y));
           if (data[0] && !out.arm) begin
             out.marker_seen = 0;
             out.arm_early = cycle;
@@ -1307,10 +1371,15 @@ package talc_model_pkg;
         out.pending_list.delete();
         out.arm = 0;
         out.force_cutover = 0;
+        out.forced_in_search = 0;
         out.marker_seen = 0;
         out.abandon_possible = 0;
         out.egress_remaining = 0;
-        out.carried = null;
+        out.carried.delete();
+        out.carried_sequence_offset.delete();
+        out.carried_current_offset.delete();
+        out.carried_adjust = 0;
+        out.keep_open = 0;
         out.protect_possible = 0;
         out.source_early = cycle - 1;
         out.source_late = cycle - 1;

@@ -1855,9 +1855,9 @@ module talc_fas_tb;
   endtask
 
   // A pending slot that still holds a committed packet P stores new packets behind P, in the ring
-  // words that P leaves free. Behind a closed egress, P of 32 words and four packets of 120 fill
-  // the current ring, and a forced cutover leaves P unread in the pending slot. A new pending
-  // source then sends six packets of 120 words. The first four fill the 480 free words exactly.
+  // words that P leaves free. Behind a closed egress, P of 32 words is committed, and a forced
+  // cutover leaves P unread in the pending slot. A spacer source fills that slot up to P, and a
+  // new pending source, which clears it again, then sends six packets of 120 words. The first four fill the 480 free words exactly.
   // The fifth and sixth must be dropped and counted in OVERRUN_DROPS, and the room step of the fifth
   // discards the first. Once P has left, a matched cutover to the second must send the second to the
   // fourth. Outputs 4 and 7 cut over once more first, so that P lies in the other slot of the pair.
@@ -1866,11 +1866,13 @@ module talc_fas_tb;
     talc_source now[$];
     talc_source next[$];
     talc_source filler[$];
+    talc_source spacer[$];
     talc_packet stored[$];
     foreach (outputs[i]) begin
       now.push_back(new_source(232 + i, 1, 4, 4, 16'($urandom), $urandom));
       next.push_back(new_source(240 + i, 1, 1, 1, 16'($urandom), $urandom));
       filler.push_back(new_source(248 + i, 1, 120, 120, 16'($urandom), $urandom));
+      spacer.push_back(new_source(252 + i, 1, 120, 120, 16'($urandom), $urandom));
     end
     play(outputs, now);
     for (int i = 2; i < 4; i++) begin
@@ -1897,10 +1899,6 @@ module talc_fas_tb;
       now[i].words_min = 32;
       now[i].words_max = 32;
       send(now[i].next(model));
-      now[i].words_min = 120;
-      now[i].words_max = 120;
-      repeat (4)
-        send(now[i].next(model));
     end
     wait_ingress_idle();
     wait_cycles(30);
@@ -1912,6 +1910,15 @@ module talc_fas_tb;
     wait_ingress_idle();
     foreach (outputs[i])
       expect_register_cutover(outputs[i], next[i].flow, "a forced cutover with the egress closed");
+
+    // a spacer source fills the pending slot behind P, which is cleared again below
+    foreach (outputs[i])
+      csr_write_register(output_address(outputs[i], PENDING_SOURCE), 32'h100 | spacer[i].flow);
+    repeat (4)
+      foreach (outputs[i])
+        send(spacer[i].next(model));
+    wait_ingress_idle();
+    wait_cycles(40);
 
     // the pending slot now holds P unread
     foreach (outputs[i])
@@ -2249,13 +2256,12 @@ module talc_fas_tb;
   endtask
 
   // Behind a closed egress, an output commits to packet P and fills its current ring behind
-  // it. A forced cutover makes that slot pending, and a second forced cutover is armed on
-  // a new source. Its first frame start reaches the pending slot while P is still unread, and
-  // the pending slot must store it, so the second cutover takes that frame start.
+  // it. A forced cutover makes that slot pending and keeps the four packets behind P, which were
+  // stored before its frame start. A second forced cutover is armed on a new source, whose first
+  // frame start finds the pending slot still full of them and cannot be taken. Once the egress
+  // opens, they leave, and the second cutover takes the next frame start.
   task automatic test_pending_room();
     int outputs[$] = '{0, 3, 4, 7};
-    string events[2] = '{"a forced cutover with the egress closed",
-                         "a frame start reached a pending slot that holds a committed packet"};
     talc_source now[$];
     talc_source next[2][$];
     foreach (outputs[i]) begin
@@ -2286,21 +2292,25 @@ module talc_fas_tb;
     wait_ingress_idle();
     wait_cycles(30);
 
-    // The first cutover leaves P unread in the pending slot. The frame start of the second
-    // arrives there.
+    // The first cutover leaves P and the kept packets unread in the pending slot. The frame start
+    // of the second arrives there.
     for (int step = 0; step < 2; step++) begin
       foreach (outputs[i])
         arm_forced(outputs[i], next[step][i].flow);
       foreach (outputs[i])
         send(next[step][i].next(model));
       wait_ingress_idle();
-      foreach (outputs[i])
-        expect_register_cutover(outputs[i], next[step][i].flow, events[step]);
+      if (step == 0)
+        foreach (outputs[i])
+          expect_register_cutover(outputs[i], next[step][i].flow, "a forced cutover with the egress closed");
     end
     wait_cycles(700);
+    foreach (outputs[i])
+      expect_register(output_address(outputs[i], CURRENT_SOURCE), 32'h100 | next[0][i].flow,
+                      $sformatf("CURRENT_SOURCE of output %0d while its kept packets wait", outputs[i]));
 
-    ready_mode = READY_HIGH;
-    wait_cycles(400);
+    // the kept packets leave first, and only then does the slot store again
+    drain();
     foreach (outputs[i])
       send(next[1][i].next(model));
     wait_ingress_idle();
@@ -3251,11 +3261,13 @@ module talc_fas_tb;
 
   // A cleared pending slot restarts right behind its committed packet P of 32 words, so four
   // packets of 120 words fill its ring up to P. A forced cutover armed after the third must take
-  // the fourth. Four passes give every slot the role of the cleared slot.
+  // the fourth. Before the clear, a spacer source has filled the slot behind P, so its write
+  // position stands at P's first word. Four passes give every slot the role of the cleared slot.
   task automatic restart_room();
     talc_source now[OUTPUTS];
     talc_source next[OUTPUTS];
     talc_source filler;
+    talc_source spacer;
     int outputs[$];
     int flow;
     flow = 1;
@@ -3301,19 +3313,17 @@ module talc_fas_tb;
       end
       filler = new_source(flow, 1, 120, 120, 16'($urandom), $urandom);
       flow++;
+      spacer = new_source(flow, 1, 120, 120, 16'($urandom), $urandom);
+      flow++;
       wait_ingress_idle();
 
-      // P of 32 words, then four of 120 fill the ring
+      // P of 32 words
       ready_mode = READY_LOW;
       wait_cycles(20);
       foreach (outputs[i]) begin
         now[outputs[i]].words_min = 32;
         now[outputs[i]].words_max = 32;
         send(now[outputs[i]].next(model));
-        now[outputs[i]].words_min = 120;
-        now[outputs[i]].words_max = 120;
-        repeat (4)
-          send(now[outputs[i]].next(model));
       end
       wait_ingress_idle();
       wait_cycles(30);
@@ -3326,6 +3336,14 @@ module talc_fas_tb;
       wait_cycles(40);
       foreach (outputs[i])
         expect_register_cutover(outputs[i], next[outputs[i]].flow, "a forced cutover with the egress closed");
+
+      // four spacer packets of 120 words fill the ring up to P
+      foreach (outputs[i])
+        csr_write_register(output_address(outputs[i], PENDING_SOURCE), 32'h100 | spacer.flow);
+      repeat (4)
+        send(spacer.next(model));
+      wait_ingress_idle();
+      wait_cycles(40);
 
       // the slot of P restarts behind it, and the fourth filler packet ends at its first word
       foreach (outputs[i])
@@ -4123,7 +4141,8 @@ module talc_fas_tb;
   // Behind a closed egress, an output commits to frame end F, and a forced cutover leaves F unread
   // in the pending slot. A second forced cutover returns the output to that slot, which stores the
   // new source's one-word marker packet right behind F and the 5-word frame start X behind that.
-  // Once the egress opens, F and then X must leave whole. F takes lengths of either parity, the
+  // Once the egress opens, F, the middle source's frame start, which the second cutover keeps, and X
+  // must leave whole and in that order. F takes lengths of either parity, the
   // egress stays closed for an odd or even number of cycles, and the return goes to a new flow or
   // back to the flow of F. The first cutover is forced, since a matched one needs F to count as
   // sent, which the ports show only once F leaves.
@@ -4143,14 +4162,10 @@ module talc_fas_tb;
     send(middle.next(model));
     wait_ingress_idle();
 
-    // F, then a frame start T, so that the one-word packet of a return to this flow is no frame start
     ready_mode = READY_LOW;
     wait_cycles(20);
     playing[0].words_min = frame_end_words;
     playing[0].words_max = frame_end_words;
-    send(playing[0].next(model));
-    playing[0].words_min = 2;
-    playing[0].words_max = 2;
     send(playing[0].next(model));
     wait_ingress_idle();
     wait_cycles(30);
@@ -4161,6 +4176,14 @@ module talc_fas_tb;
     send(middle.next(model));
     wait_ingress_idle();
     expect_register_cutover(o, middle.flow, "a forced cutover with the egress closed");
+
+    // A frame start T of the old flow, which no slot stores now, so that the one-word packet of a
+    // return to that flow is no frame start. Sent before the cutover, T would be kept in the slot of
+    // F and leave ahead of the middle source.
+    playing[0].words_min = 2;
+    playing[0].words_max = 2;
+    send(playing[0].next(model));
+    wait_ingress_idle();
 
     // a one-word marker packet, then X
     arm_forced(o, last.flow);

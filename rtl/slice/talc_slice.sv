@@ -225,7 +225,6 @@ module talc_slice
   end
 
   // Output controllers
-  logic [1:0]                  role;
   logic [1:0]                  output_offer;
   logic [1:0]                  output_post;
   logic [1:0]                  output_summed;
@@ -250,6 +249,11 @@ module talc_slice
   logic [1:0]                  match_enable;
   logic [31:0]                 match_target [2];
   logic [1:0]                  force_enable;
+  logic [1:0]                  force_arming;
+  logic [COUNT_WIDTH-1:0]      keep [2];
+  logic [1:0]                  send_role;
+  logic [31:0]                 send_current_offset [2];
+  logic [15:0]                 send_sequence_offset [2];
   logic [1:0]                  any_enable;
 
   // Slots
@@ -276,6 +280,8 @@ module talc_slice
   logic [DESCRIPTOR_DEPTH-1:0] slot_valid [4];
   logic [DESCRIPTOR_DEPTH-1:0] slot_discard [4];
   logic [3:0]                  slot_retiring;
+  logic [3:0]                  slot_keeping;
+  logic [15:0]                 slot_keep_sequence [4];
   logic [3:0]                  read_request;
   logic [8:0]                  read_address [4];
 
@@ -326,7 +332,7 @@ module talc_slice
       .head_index          (slot_head_index[slot]),
       .count               (slot_count[slot]),
       .room_low            (slot_room_low[slot]),
-      .post                (output_post[OUTPUT] && is_current),
+      .post                (output_post[OUTPUT] && (send_role[OUTPUT] == 1'(SIDE))),
       .read                (read_request[slot]),
       .read_address        (read_address[slot]),
       .clear               (slot_clear_of[OUTPUT][SIDE]),
@@ -334,10 +340,14 @@ module talc_slice
       .swap_in             (slot_swap_in_of[OUTPUT][SIDE]),
       .swap_index          (swap_index[OUTPUT]),
       .swap_sequence       (slot_swap_sequence[slot]),
+      .keep                (keep[OUTPUT]),
+      .keep_sequence       (slot_keep_sequence[slot]),
+      .keeping             (slot_keeping[slot]),
       .fresh_clear         (fresh_clear[OUTPUT]),
       .match_enable        (match_enable[OUTPUT]),
       .match_target        (match_target[OUTPUT]),
       .force_enable        (force_enable[OUTPUT]),
+      .force_arming        (force_arming[OUTPUT]),
       .any_enable          (any_enable[OUTPUT]),
       .candidate           (slot_candidate[slot]),
       .entry_valid         (slot_valid[slot]),
@@ -359,6 +369,7 @@ module talc_slice
     logic [31:0]                 pair_head_timestamp [2];
     logic [INDEX_WIDTH-1:0]      pair_head_index [2];
     logic [15:0]                 pair_swap_sequence [2];
+    logic [15:0]                 pair_keep_sequence [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_candidate [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_valid [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_discard [2];
@@ -368,6 +379,7 @@ module talc_slice
       assign pair_head_timestamp[side] = slot_head_timestamp[2 * out + side];
       assign pair_head_index[side] = slot_head_index[2 * out + side];
       assign pair_swap_sequence[side] = slot_swap_sequence[2 * out + side];
+      assign pair_keep_sequence[side] = slot_keep_sequence[2 * out + side];
       assign pair_candidate[side] = slot_candidate[2 * out + side];
       assign pair_valid[side] = slot_valid[2 * out + side];
       assign pair_discard[side] = slot_discard[2 * out + side];
@@ -395,15 +407,19 @@ module talc_slice
       .overrun_drops        (overrun_drops[out]),
       .malformed_drops      (malformed_drops[out]),
       .cutover_timestamp    (cutover_timestamp[out]),
-      .role                 (role[out]),
       .slot_current         (slot_current_of[out]),
       .slot_clear           (slot_clear_of[out]),
       .slot_swap_in         (slot_swap_in_of[out]),
       .swap_index           (swap_index[out]),
+      .keep                 (keep[out]),
+      .send_role            (send_role[out]),
+      .send_current_offset  (send_current_offset[out]),
+      .send_sequence_offset (send_sequence_offset[out]),
       .fresh_clear          (fresh_clear[out]),
       .match_enable         (match_enable[out]),
       .match_target         (match_target[out]),
       .force_enable         (force_enable[out]),
+      .force_arming         (force_arming[out]),
       .any_enable           (any_enable[out]),
       .word_valid           (word_valid),
       .word_last            (word_last),
@@ -422,6 +438,8 @@ module talc_slice
       .slot_valid           (pair_valid),
       .slot_discard         (pair_discard),
       .slot_retiring        (slot_retiring[2 * out +: 2]),
+      .slot_keeping         (slot_keeping[2 * out +: 2]),
+      .slot_keep_sequence   (pair_keep_sequence),
       .offer                (output_offer[out]),
       .post                 (output_post[out]),
       .post_summed          (output_summed[out]),
@@ -439,12 +457,12 @@ module talc_slice
   logic [127:0] pair_data [4];
 
   for (genvar out = 0; out < 2; out++) begin : gen_offer
-    assign offer_start[out] = slot_head_start[2 * out + int'(role[out])];
-    assign offer_length[out] = slot_head_length[2 * out + int'(role[out])];
-    assign offer_bytes[out] = slot_head_bytes[2 * out + int'(role[out])];
-    assign offer_timestamp[out] = slot_head_timestamp[2 * out + int'(role[out])];
-    assign offer_sequence[out] = slot_head_sequence[2 * out + int'(role[out])];
-    assign offer_slot[out] = {out[0], role[out]};
+    assign offer_start[out] = slot_head_start[2 * out + int'(send_role[out])];
+    assign offer_length[out] = slot_head_length[2 * out + int'(send_role[out])];
+    assign offer_bytes[out] = slot_head_bytes[2 * out + int'(send_role[out])];
+    assign offer_timestamp[out] = slot_head_timestamp[2 * out + int'(send_role[out])];
+    assign offer_sequence[out] = slot_head_sequence[2 * out + int'(send_role[out])];
+    assign offer_slot[out] = {out[0], send_role[out]};
   end
 
   talc_slice_egress u_egress (
@@ -459,8 +477,8 @@ module talc_slice
     .head_timestamp    (offer_timestamp),
     .head_sequence     (offer_sequence),
     .head_slot         (offer_slot),
-    .current_offset    (current_offset),
-    .sequence_offset   (sequence_offset),
+    .current_offset    (send_current_offset),
+    .sequence_offset   (send_sequence_offset),
     .post              (output_post),
     .post_summed       (output_summed),
     .following_sequence (following_sequence),

@@ -32,15 +32,19 @@ module talc_slice_output
   output logic [31:0]                 cutover_timestamp,
 
   // Roles and control of the two slots
-  output logic                        role,
   output logic [1:0]                  slot_current,
   output logic [1:0]                  slot_clear,
   output logic [1:0]                  slot_swap_in,
   output logic [INDEX_WIDTH-1:0]      swap_index,
+  output logic [COUNT_WIDTH-1:0]      keep,
+  output logic                        send_role,
+  output logic [31:0]                 send_current_offset,
+  output logic [15:0]                 send_sequence_offset,
   output logic                        fresh_clear,
   output logic                        match_enable,
   output logic [31:0]                 match_target,
   output logic                        force_enable,
+  output logic                        force_arming,
   output logic                        any_enable,
 
   // Ingress word at the slots
@@ -63,6 +67,8 @@ module talc_slice_output
   input  logic [DESCRIPTOR_DEPTH-1:0] slot_valid [2],
   input  logic [DESCRIPTOR_DEPTH-1:0] slot_discard [2],
   input  logic [1:0]                  slot_retiring,
+  input  logic [1:0]                  slot_keeping,
+  input  logic [15:0]                 slot_keep_sequence [2],
 
   // Egress
   output logic                        offer,
@@ -74,6 +80,7 @@ module talc_slice_output
   localparam int DEPTH = DESCRIPTOR_DEPTH;
   localparam int IW = INDEX_WIDTH;
 
+  logic        role;
   logic        arm;
   logic        forced;
   logic        frame_end;
@@ -101,6 +108,7 @@ module talc_slice_output
   logic malformed_event;
   logic [15:0] swap_base;
   logic [15:0] swap_matched;
+  logic draining;
 
   assign current = role;
   assign pending = !role;
@@ -110,6 +118,7 @@ module talc_slice_output
   // Cutover modes
   assign match_enable = searching && target_valid;
   assign force_enable = arm && forced && current_source[8];
+  assign force_arming = write_cutover && (write_data[1:0] == 2'b11) && current_source[8];
   assign any_enable = !current_source[8] && pending_source[8];
 
   // Oldest candidate of the pending slot
@@ -160,7 +169,7 @@ module talc_slice_output
   assign swap_discarded = slot_discard[pending][swap_index] || (slot_first_word[pending] && slot_retiring[pending]);
 
   always_comb begin
-    swap = found && mode_active && !swap_discarded
+    swap = found && mode_active && !swap_discarded && !draining
            && !post_recent && !write_pending_source && !bist_active && !bist_end;
   end
 
@@ -196,24 +205,49 @@ module talc_slice_output
   // cycle. The cycle after a swap is also skipped while SEQUENCE_OFFSET settles.
   // Under a forced cutover the candidate flag itself holds them from the edge that
   // stores the frame start, so that no current packet stored after it is posted.
-  // Only the pending slot raises candidates, so no role select is needed. A frame
-  // start that commits in the cycle in which force_enable rises is fresh but gets
-  // its candidate flag only one edge later, so the first cycle with force_enable
-  // high holds the posts too.
+  // Only the pending slot raises candidates, so no role select is needed.
+  logic candidate_any;
   logic forced_hold;
-  logic force_enable_last;
+
+  assign candidate_any = (slot_candidate[0] | slot_candidate[1]) != '0;
+  assign forced_hold = force_enable && candidate_any;
+
+  // Current packets ahead of a forced frame start
+  // The count follows the current slot until a candidate appears, and stops at the edge that
+  // stores the frame start, so it holds the packets stored before it and not a copy of the frame
+  // start in the current slot (the playing flow as pending source). A frame start that commits
+  // in the cycle of the arming CUTOVER write is flagged at that edge too, for the same reason.
+  logic [COUNT_WIDTH-1:0] ahead_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      force_enable_last <= 1'b0;
-    end else begin
-      force_enable_last <= force_enable;
+      ahead_count <= '0;
+    end else if (!candidate_any) begin
+      ahead_count <= slot_count[current] - COUNT_WIDTH'(post && !draining);
     end
   end
 
-  assign forced_hold = force_enable && (!force_enable_last || ((slot_candidate[0] | slot_candidate[1]) != '0));
-  assign offer = current_source[8] && (slot_count[current] != '0) && !searching && !waiting && !found
-                 && !forced_hold && !swap_event && !bist_active && !bist_end;
+  // A forced swap keeps those packets in the old slot, and the output posts them first, with
+  // the offsets that were in force before the swap. No other swap comes until they are posted.
+  logic [31:0] kept_current_offset;
+  logic [15:0] kept_sequence_offset;
+
+  assign draining = slot_keeping[pending];
+  assign keep = (swap && force_enable && !searching) ? ahead_count : '0;
+  assign send_role = role ^ draining;
+
+  always_ff @(posedge clk) begin
+    if (keep != '0) begin
+      kept_current_offset <= current_offset;
+      kept_sequence_offset <= sequence_offset;
+    end
+  end
+
+  assign send_current_offset = draining ? kept_current_offset : current_offset;
+  assign send_sequence_offset = draining ? kept_sequence_offset : sequence_offset;
+
+  assign offer = current_source[8] && !swap_event && !bist_active && !bist_end
+                 && (draining || ((slot_count[current] != '0) && !searching && !waiting && !found && !forced_hold));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,7 +288,7 @@ module talc_slice_output
       end
       if (search_skip || !arm) begin
         frame_end <= 1'b0;
-      end else if (post && slot_head_marker[current]) begin
+      end else if (post && !draining && slot_head_marker[current]) begin
         frame_end <= 1'b1;
       end
     end
@@ -288,10 +322,15 @@ module talc_slice_output
     end
   end
 
-  // SEQUENCE_OFFSET is formed in the cycle after the swap
+  // SEQUENCE_OFFSET is formed in the cycle after the swap. Packets kept by a forced swap count as
+  // sent, so the new flow follows the last of them.
+  logic [15:0] following_kept;
+
+  assign following_kept = slot_keep_sequence[current] + sequence_offset + 16'd1;
+
   always_ff @(posedge clk) begin
     if (swap) begin
-      swap_base <= current_source[8] ? next_sequence : 16'd0;
+      swap_base <= !current_source[8] ? 16'd0 : (keep != '0) ? following_kept : next_sequence;
       swap_matched <= current_source[8] ? slot_swap_sequence[pending] : 16'd0;
     end
   end

@@ -58,11 +58,15 @@ module talc_slice_slot
   input  logic                        swap_in,
   input  logic [INDEX_WIDTH-1:0]      swap_index,
   output logic [15:0]                 swap_sequence,
+  input  logic [COUNT_WIDTH-1:0]      keep,
+  output logic [15:0]                 keep_sequence,
+  output logic                        keeping,
   input  logic                        fresh_clear,
 
   input  logic                        match_enable,
   input  logic [31:0]                 match_target,
   input  logic                        force_enable,
+  input  logic                        force_arming,
   input  logic                        any_enable,
   output logic [DESCRIPTOR_DEPTH-1:0] candidate,
   output logic [DESCRIPTOR_DEPTH-1:0] entry_valid,
@@ -140,6 +144,25 @@ module talc_slice_slot
   assign count = entry_count;
   assign swap_sequence = entry_sequence[swap_index];
 
+  // Packets that a forced cutover keeps for sending
+  // A clear by a forced swap keeps the oldest keep entries of the old current slot, which are
+  // then posted from the pending role ahead of the new current slot. The slot stores nothing
+  // and raises no candidate until they are all posted, so the queue holds them alone.
+  logic [CW-1:0] kept;
+
+  assign keeping = kept != '0;
+  assign keep_sequence = entry_sequence[index_add(head_pointer, keep - CW'(1))];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      kept <= '0;
+    end else if (clear && (keep != '0)) begin
+      kept <= keep;
+    end else if (post && !is_current) begin
+      kept <= kept - CW'(1);
+    end
+  end
+
   // Oldest word still needed. The overrun check uses it one edge late, which can
   // only make it stricter: the base moves back only when the slot was empty.
   logic       unread_any;
@@ -187,7 +210,7 @@ module talc_slice_slot
   logic       overrun_now;
   logic       malformed_now;
 
-  assign sop_match = word_valid && word_sop && source_enable && (word_flow == source_flow);
+  assign sop_match = word_valid && word_sop && source_enable && !keeping && (word_flow == source_flow);
 
   always_comb begin
     write_now = 1'b0;
@@ -250,7 +273,7 @@ module talc_slice_slot
 
     // A cleared slot that still has posted words to read restarts right behind them. Its ring
     // may be full up to those words, and a pending slot must find room for its next packet.
-    if (clear && unread_any) begin
+    if (clear && unread_any && (keep == '0)) begin
       write_pointer_next = protect_end;
     end
   end
@@ -358,9 +381,17 @@ module talc_slice_slot
       head_pointer <= '0;
       tail_pointer <= '0;
       entry_count <= '0;
-    end else if (clear || flush) begin
+    end else if (flush || (clear && !keeping && (keep == '0))) begin
       tail_pointer <= head_pointer;
       entry_count <= '0;
+    end else if (clear && (keep != '0)) begin
+      tail_pointer <= index_add(head_pointer, keep);
+      entry_count <= keep;
+    end else if (keeping) begin
+      if (post) begin
+        head_pointer <= head_after_post;
+        entry_count <= entry_count - CW'(1);
+      end
     end else begin
       tail_pointer <= index_add(tail_pointer, CW'(commit_pending));
       if (swap_in) begin
@@ -481,18 +512,19 @@ module talc_slice_slot
 
   // Cutover candidates of the pending slot, compared against the entries as they stand. A frame
   // start that commits now is compared on its way in, so it is a candidate from the edge that
-  // stores it.
+  // stores it, also in the cycle of the CUTOVER write that arms a forced cutover.
   logic commit_candidate;
 
   assign commit_candidate = commit_pending && commit_frame_start
-                            && ((match_enable && (commit_timestamp == match_target)) || force_enable || any_enable);
+                            && ((match_enable && (commit_timestamp == match_target)) || force_enable || force_arming
+                                || any_enable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        candidate[i] <= !is_current && !clear && !flush
+        candidate[i] <= !is_current && !clear && !flush && !keeping
                         && ((entry_valid[i] && entry_frame_start[i] && !discard[i]
                              && ((match_enable && (entry_timestamp[i] == match_target))
                                  || (force_enable && entry_fresh[i])

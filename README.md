@@ -42,13 +42,14 @@ section Design failures). It is not signed off. Its last layout is that of
   flat timing in every mode and corner, the flat clock tree, scan shift,
   X propagation, SLVT share, outline and the hand-off views.
 
-Two faults of the same kind as the repairs are open (plan, section Open
+One fault of the same kind as the repairs is open (plan, section Open
 weaknesses): packets behind a long packet of one output are dropped for a
-full descriptor queue, so throughput there depends on the depth, and
-current packets that wait to be posted when a forced cutover stores its
-frame start are discarded at the swap. Their cases, `long_packet_queue` and
-`forced_arm_queued`, fail and are left out of the default runs (verification
-plan, section Known misses).
+full descriptor queue, so throughput there depends on the depth. Its case,
+`long_packet_queue`, fails and is left out of the default runs (verification
+plan, section Known misses). Current packets that wait to be posted when a
+forced cutover stores its frame start are now kept and sent ahead of it
+(`forced_arm_queued`, in the default runs), a change made after the layout
+above.
 
 Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
 1.1's layouts and is not signed off (run record `release_1_2_eco_3`).
