@@ -353,8 +353,9 @@ frame start, whether the pending source is another flow or the playing flow
 itself. Packets that the current slot stores from the frame start on are not
 sent. The cutover takes effect at the frame start all the same, so behind a
 closed egress the registers show it while those packets still wait. They are
-sent with the offsets that applied before the cutover and count as sent at the
-cutover, so ``SEQUENCE_OFFSET`` follows the last of them. The old current slot
+sent with the offsets that applied before the cutover. ``SEQUENCE_OFFSET``
+follows the last of them and takes its new value only once the output has
+committed to that packet, while ``CURRENT_OFFSET`` changes at the cutover. The old current slot
 keeps them when it turns pending, and it stores nothing and offers no
 candidate until the output has committed to the last of them. A write of
 ``PENDING_SOURCE`` does not discard them, and another cutover of the output

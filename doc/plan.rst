@@ -1019,7 +1019,8 @@ cases run at both levels in the runs named in the testbench plan.
        start, and the swap keeps them in the old slot, which posts them with
        the old offsets ahead of the new current slot and stores nothing until
        then, so the cutover still completes behind a closed egress (interface
-       specification, section Forced cutover)
+       specification, section Forced cutover). ``SEQUENCE_OFFSET`` takes its
+       new value once the last of them is posted
      - ``forced_arm_queued`` (``gap`` run), failed with another flow pending,
        passes
    * - Two cutovers of one output while a packet that the output committed
@@ -1077,8 +1078,11 @@ memories) before them, 31,467 with the first and 31,266 (14,904
 um\ :sup:`2`) with both, so the cost is lost in the variation of the
 synthesis.
 
-The repair of ``forced_arm_queued`` adds 112 flops to the slice: per output,
-the count of packets ahead of the frame start and the two offsets that the
-kept packets leave with, and per slot the count of kept packets. The flow's
-synthesis gave 15,168.8 um\ :sup:`2` for the slice before it and 15,314.8
-um\ :sup:`2` with it (1,166 cells more).
+The repair of ``forced_arm_queued`` adds 82 flops to the slice: per output,
+the count of packets ahead of the frame start, the timestamp offset that the
+kept packets leave with and the flag of a sequence offset still due, and per
+slot the count of kept packets. ``SEQUENCE_OFFSET`` keeps its old value until
+the last kept packet is posted, which spares a second offset register and a
+read of that packet's sequence number. The flow's synthesis gave 15,168.8
+um\ :sup:`2` for the slice before the repair and 15,262.8 um\ :sup:`2` with
+it.

@@ -836,7 +836,8 @@ The following is not checked, or only loosely:
 * After a forced cutover that the registers show before the egress does, the
   model cannot tell when the output commits to the last of the current
   packets kept ahead of the frame start, so packets of the pending source
-  that arrive before that packet leaves are open. A current packet whose
+  that arrive before that packet leaves are open, and ``SEQUENCE_OFFSET`` may
+  read its old or its new value until then. A current packet whose
   store may fall on either side of the frame start's may be sent ahead of it
   or not.
 * In a pending slot that may hold committed words, the model does not know

@@ -239,6 +239,8 @@ package talc_model_pkg;
     bit [15:0] carried_last_sequence;
     bit carried_adjust;
     bit keep_open;
+    // SEQUENCE_OFFSET shows its old value until the output has committed to the last kept packet
+    bit [15:0] sequence_offset_before;
 
     // force written while a search may run, whose T stays held as the join
     bit forced_in_search;
@@ -965,8 +967,10 @@ package talc_model_pkg;
             kept = 1;
           end
         end
-        if (kept)
+        if (kept) begin
           out.keep_open = 1;
+          out.sequence_offset_before = out.sequence_offset;
+        end
       end else if (!sent && out.carried.size() == 0) begin
         talc_entry y;
         y = out.head();
@@ -1341,7 +1345,14 @@ package talc_model_pkg;
           4'h3: begin low = out.wait_limit; high = low; end
           4'h4: begin low = {23'd0, out.current_valid, out.current_flow}; high = low; end
           4'h5: begin low = out.current_offset; high = low; end
-          4'h6: begin low = out.sequence_offset; high = low; end
+          4'h6: begin
+            low = out.sequence_offset;
+            high = low;
+            if (out.keep_open && out.sequence_offset_before < low)
+              low = out.sequence_offset_before;
+            if (out.keep_open && out.sequence_offset_before > high)
+              high = out.sequence_offset_before;
+          end
           4'h7: begin low = out.cutovers; high = low; end
           4'h8: begin low = out.misses.low; high = out.misses.high; end
           4'h9: begin low = out.overruns.low; high = out.overruns.high; end

@@ -253,7 +253,6 @@ module talc_slice
   logic [COUNT_WIDTH-1:0]      keep [2];
   logic [1:0]                  send_role;
   logic [31:0]                 send_current_offset [2];
-  logic [15:0]                 send_sequence_offset [2];
   logic [1:0]                  any_enable;
 
   // Slots
@@ -281,7 +280,6 @@ module talc_slice
   logic [DESCRIPTOR_DEPTH-1:0] slot_discard [4];
   logic [3:0]                  slot_retiring;
   logic [3:0]                  slot_keeping;
-  logic [15:0]                 slot_keep_sequence [4];
   logic [3:0]                  read_request;
   logic [8:0]                  read_address [4];
 
@@ -341,7 +339,6 @@ module talc_slice
       .swap_index          (swap_index[OUTPUT]),
       .swap_sequence       (slot_swap_sequence[slot]),
       .keep                (keep[OUTPUT]),
-      .keep_sequence       (slot_keep_sequence[slot]),
       .keeping             (slot_keeping[slot]),
       .fresh_clear         (fresh_clear[OUTPUT]),
       .match_enable        (match_enable[OUTPUT]),
@@ -369,7 +366,6 @@ module talc_slice
     logic [31:0]                 pair_head_timestamp [2];
     logic [INDEX_WIDTH-1:0]      pair_head_index [2];
     logic [15:0]                 pair_swap_sequence [2];
-    logic [15:0]                 pair_keep_sequence [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_candidate [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_valid [2];
     logic [DESCRIPTOR_DEPTH-1:0] pair_discard [2];
@@ -379,7 +375,6 @@ module talc_slice
       assign pair_head_timestamp[side] = slot_head_timestamp[2 * out + side];
       assign pair_head_index[side] = slot_head_index[2 * out + side];
       assign pair_swap_sequence[side] = slot_swap_sequence[2 * out + side];
-      assign pair_keep_sequence[side] = slot_keep_sequence[2 * out + side];
       assign pair_candidate[side] = slot_candidate[2 * out + side];
       assign pair_valid[side] = slot_valid[2 * out + side];
       assign pair_discard[side] = slot_discard[2 * out + side];
@@ -414,7 +409,6 @@ module talc_slice
       .keep                 (keep[out]),
       .send_role            (send_role[out]),
       .send_current_offset  (send_current_offset[out]),
-      .send_sequence_offset (send_sequence_offset[out]),
       .fresh_clear          (fresh_clear[out]),
       .match_enable         (match_enable[out]),
       .match_target         (match_target[out]),
@@ -439,7 +433,6 @@ module talc_slice
       .slot_discard         (pair_discard),
       .slot_retiring        (slot_retiring[2 * out +: 2]),
       .slot_keeping         (slot_keeping[2 * out +: 2]),
-      .slot_keep_sequence   (pair_keep_sequence),
       .offer                (output_offer[out]),
       .post                 (output_post[out]),
       .post_summed          (output_summed[out]),
@@ -478,7 +471,7 @@ module talc_slice
     .head_sequence     (offer_sequence),
     .head_slot         (offer_slot),
     .current_offset    (send_current_offset),
-    .sequence_offset   (send_sequence_offset),
+    .sequence_offset   (sequence_offset),
     .post              (output_post),
     .post_summed       (output_summed),
     .following_sequence (following_sequence),

@@ -39,7 +39,6 @@ module talc_slice_output
   output logic [COUNT_WIDTH-1:0]      keep,
   output logic                        send_role,
   output logic [31:0]                 send_current_offset,
-  output logic [15:0]                 send_sequence_offset,
   output logic                        fresh_clear,
   output logic                        match_enable,
   output logic [31:0]                 match_target,
@@ -68,7 +67,6 @@ module talc_slice_output
   input  logic [DESCRIPTOR_DEPTH-1:0] slot_discard [2],
   input  logic [1:0]                  slot_retiring,
   input  logic [1:0]                  slot_keeping,
-  input  logic [15:0]                 slot_keep_sequence [2],
 
   // Egress
   output logic                        offer,
@@ -109,6 +107,7 @@ module talc_slice_output
   logic [15:0] swap_base;
   logic [15:0] swap_matched;
   logic draining;
+  logic sequence_due;
 
   assign current = role;
   assign pending = !role;
@@ -169,7 +168,7 @@ module talc_slice_output
   assign swap_discarded = slot_discard[pending][swap_index] || (slot_first_word[pending] && slot_retiring[pending]);
 
   always_comb begin
-    swap = found && mode_active && !swap_discarded && !draining
+    swap = found && mode_active && !swap_discarded && !draining && !sequence_due
            && !post_recent && !write_pending_source && !bist_active && !bist_end;
   end
 
@@ -230,7 +229,6 @@ module talc_slice_output
   // A forced swap keeps those packets in the old slot, and the output posts them first, with
   // the offsets that were in force before the swap. No other swap comes until they are posted.
   logic [31:0] kept_current_offset;
-  logic [15:0] kept_sequence_offset;
 
   assign draining = slot_keeping[pending];
   assign keep = (swap && force_enable && !searching) ? ahead_count : '0;
@@ -239,15 +237,14 @@ module talc_slice_output
   always_ff @(posedge clk) begin
     if (keep != '0) begin
       kept_current_offset <= current_offset;
-      kept_sequence_offset <= sequence_offset;
     end
   end
 
   assign send_current_offset = draining ? kept_current_offset : current_offset;
-  assign send_sequence_offset = draining ? kept_sequence_offset : sequence_offset;
 
   assign offer = current_source[8] && !swap_event && !bist_active && !bist_end
-                 && (draining || ((slot_count[current] != '0) && !searching && !waiting && !found && !forced_hold));
+                 && (draining || ((slot_count[current] != '0) && !searching && !waiting && !found && !forced_hold
+                                  && !sequence_due));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,15 +319,26 @@ module talc_slice_output
     end
   end
 
-  // SEQUENCE_OFFSET is formed in the cycle after the swap. Packets kept by a forced swap count as
-  // sent, so the new flow follows the last of them.
-  logic [15:0] following_kept;
+  // SEQUENCE_OFFSET is formed in the cycle after the swap. After a swap that keeps packets, the kept
+  // packets still leave with the old value, and the new flow follows the last of them, so it is
+  // formed only once that one is posted and its sequence number has settled.
+  logic sequence_settle;
 
-  assign following_kept = slot_keep_sequence[current] + sequence_offset + 16'd1;
+  assign sequence_settle = sequence_due && !draining && !post_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_due <= 1'b0;
+    end else if (keep != '0) begin
+      sequence_due <= 1'b1;
+    end else if (sequence_settle) begin
+      sequence_due <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (swap) begin
-      swap_base <= !current_source[8] ? 16'd0 : (keep != '0) ? following_kept : next_sequence;
+      swap_base <= current_source[8] ? next_sequence : 16'd0;
       swap_matched <= current_source[8] ? slot_swap_sequence[pending] : 16'd0;
     end
   end
@@ -386,8 +394,10 @@ module talc_slice_output
         current_source[8] <= 1'b0;
       end
 
-      if (swap_event) begin
+      if (swap_event && !sequence_due) begin
         sequence_offset <= swap_base - swap_matched;
+      end else if (sequence_settle) begin
+        sequence_offset <= next_sequence - swap_matched;
       end
     end
   end

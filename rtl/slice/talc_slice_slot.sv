@@ -59,7 +59,6 @@ module talc_slice_slot
   input  logic [INDEX_WIDTH-1:0]      swap_index,
   output logic [15:0]                 swap_sequence,
   input  logic [COUNT_WIDTH-1:0]      keep,
-  output logic [15:0]                 keep_sequence,
   output logic                        keeping,
   input  logic                        fresh_clear,
 
@@ -151,7 +150,6 @@ module talc_slice_slot
   logic [CW-1:0] kept;
 
   assign keeping = kept != '0;
-  assign keep_sequence = entry_sequence[index_add(head_pointer, keep - CW'(1))];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
