@@ -190,10 +190,15 @@ Runs
        four one-packet frames of 120 words, clears the slot, which restarts
        right behind the committed packet. A forced cutover is armed after the
        third, so it must take the fourth, which ends at the committed packet's
-       first word. ``pending_room`` keeps four packets of 120 words behind a
-       committed one at a forced cutover with the egress closed, so a second
-       forced cutover cannot take the next frame start until the egress
-       opens. The ``committed_room`` case, after the same spacer, sends six packets on
+       first word. ``pending_room`` commits a 32-word packet on outputs 0,
+       3, 4 and 7 behind a closed egress and cuts over by force twice, in two
+       passes with a main reset between. In the first, a spacer source fills
+       the pending slot up to the committed packet before the second arm
+       clears it, and the second cutover must take the new source's first
+       frame start while the egress is still closed. In the second, four
+       packets of 120 words follow the committed one and are kept at the
+       first cutover, so the second takes no frame start until they have
+       left. The ``committed_room`` case, after the same spacer, sends six packets on
        outputs 0, 2, 4 and 7 (the last two cut over once more first, so that
        the committed packet lies in the other slot of the pair) and checks the
        rule exactly at the ports: ``OVERRUN_DROPS`` reads 2 right after the

@@ -2255,19 +2255,24 @@ module talc_fas_tb;
       csr_write_register(address[k], data[k]);
   endtask
 
-  // Behind a closed egress, an output commits to packet P and fills its current ring behind
-  // it. A forced cutover makes that slot pending and keeps the four packets behind P, which were
-  // stored before its frame start. A second forced cutover is armed on a new source, whose first
-  // frame start finds the pending slot still full of them and cannot be taken. Once the egress
-  // opens, they leave, and the second cutover takes the next frame start.
-  task automatic test_pending_room();
+  // Behind a closed egress, an output commits to packet P, and a forced cutover makes its slot
+  // pending with P unread. A second forced cutover is then armed on a new source. In the first
+  // pass, nothing of the current flow was stored behind P, and a spacer source has filled the
+  // pending slot up to P before the arm clears it. The first frame start of the new source must be
+  // stored right behind P, and the second cutover takes it while the egress is still closed. In
+  // the second pass, four packets of 120 words follow P before the first cutover, which keeps them.
+  // The second cutover cannot take a frame start while they wait, and it takes the next one only
+  // after they have left.
+  task automatic pending_room_pass(bit keep_behind);
     int outputs[$] = '{0, 3, 4, 7};
     talc_source now[$];
     talc_source next[2][$];
+    talc_source spacer[$];
     foreach (outputs[i]) begin
       now.push_back(new_source(208 + i, 1, 4, 4, 16'($urandom), $urandom));
       next[0].push_back(new_source(216 + i, 1, 1, 1, 16'($urandom), $urandom));
       next[1].push_back(new_source(224 + i, 1, 8, 8, 16'($urandom), $urandom));
+      spacer.push_back(new_source(200 + i, 1, 120, 120, 16'($urandom), $urandom));
     end
     play(outputs, now);
 
@@ -2277,40 +2282,66 @@ module talc_fas_tb;
         send(next[step][i].next(model));
     wait_ingress_idle();
 
-    // P of 32 words, then four of 120 fill the ring
+    // P of 32 words, then in the second pass four of 120 fill the ring
     ready_mode = READY_LOW;
     wait_cycles(20);
     foreach (outputs[i]) begin
       now[i].words_min = 32;
       now[i].words_max = 32;
       send(now[i].next(model));
-      now[i].words_min = 120;
-      now[i].words_max = 120;
-      repeat (4)
-        send(now[i].next(model));
+      if (keep_behind) begin
+        now[i].words_min = 120;
+        now[i].words_max = 120;
+        repeat (4)
+          send(now[i].next(model));
+      end
     end
     wait_ingress_idle();
     wait_cycles(30);
 
-    // The first cutover leaves P and the kept packets unread in the pending slot. The frame start
-    // of the second arrives there.
-    for (int step = 0; step < 2; step++) begin
-      foreach (outputs[i])
-        arm_forced(outputs[i], next[step][i].flow);
-      foreach (outputs[i])
-        send(next[step][i].next(model));
-      wait_ingress_idle();
-      if (step == 0)
-        foreach (outputs[i])
-          expect_register_cutover(outputs[i], next[step][i].flow, "a forced cutover with the egress closed");
-    end
-    wait_cycles(700);
+    // the first cutover leaves P unread in the pending slot
     foreach (outputs[i])
-      expect_register(output_address(outputs[i], CURRENT_SOURCE), 32'h100 | next[0][i].flow,
-                      $sformatf("CURRENT_SOURCE of output %0d while its kept packets wait", outputs[i]));
+      arm_forced(outputs[i], next[0][i].flow);
+    foreach (outputs[i])
+      send(next[0][i].next(model));
+    wait_ingress_idle();
+    foreach (outputs[i])
+      expect_register_cutover(outputs[i], next[0][i].flow, "a forced cutover with the egress closed");
 
-    // the kept packets leave first, and only then does the slot store again
-    drain();
+    // four spacer packets of 120 words fill the pending slot up to P
+    if (!keep_behind) begin
+      foreach (outputs[i])
+        csr_write_register(output_address(outputs[i], PENDING_SOURCE), 32'h100 | spacer[i].flow);
+      repeat (4)
+        foreach (outputs[i])
+          send(spacer[i].next(model));
+      wait_ingress_idle();
+      wait_cycles(40);
+    end
+
+    // the frame start of the second cutover reaches the pending slot
+    foreach (outputs[i])
+      arm_forced(outputs[i], next[1][i].flow);
+    foreach (outputs[i])
+      send(next[1][i].next(model));
+    wait_ingress_idle();
+    if (!keep_behind) begin
+      foreach (outputs[i])
+        expect_register_cutover(outputs[i], next[1][i].flow,
+                                "a frame start reached a pending slot that holds a committed packet");
+      wait_cycles(700);
+      ready_mode = READY_HIGH;
+      wait_cycles(400);
+    end else begin
+      wait_cycles(700);
+      foreach (outputs[i])
+        expect_register(output_address(outputs[i], CURRENT_SOURCE), 32'h100 | next[0][i].flow,
+                        $sformatf("CURRENT_SOURCE of output %0d while its kept packets wait", outputs[i]));
+
+      // the kept packets leave first, and only then does the slot store again
+      drain();
+    end
+
     foreach (outputs[i])
       send(next[1][i].next(model));
     wait_ingress_idle();
@@ -2320,6 +2351,12 @@ module talc_fas_tb;
     foreach (outputs[i])
       check_output_registers(outputs[i]);
     check_spine_counters();
+  endtask
+
+  task automatic test_pending_room();
+    pending_room_pass(1'b0);
+    main_reset(16);
+    pending_room_pass(1'b1);
   endtask
 
   // Two forced cutovers of one output while packet P, committed before the first, is unread. P
