@@ -1403,9 +1403,10 @@ module talc_fas_tb;
 
   // Behind a closed egress, one output of each slice fills its current ring exactly, and its
   // first packet is committed to sending before the rest arrive. A forced cutover then makes that
-  // slot pending, and no packet of the new source or of a later pending source may be stored over
-  // the committed packet, which leaves when the egress opens. Two passes on each output use both
-  // slots.
+  // slot pending, and the slot keeps the four packets behind the committed one, since they were
+  // stored before the frame start. No packet of the new source or of a later pending source may be
+  // stored over them, and when the egress opens, the committed packet and the kept ones leave
+  // ahead of the new source. Two passes on each output use both slots.
   task automatic committed_packet_kept(talc_source pair[OUTPUTS][2]);
     talc_source filler;
     filler = new_source(83, 1, 120, 120, 16'($urandom), $urandom);
@@ -1451,12 +1452,11 @@ module talc_fas_tb;
       wait_ingress_idle();
       wait_cycles(40);
 
-      // A new pending source restarts the slot right behind the committed packet. Four packets
-      // of 120 words bring it round to that packet's first word, where the fifth must not be
-      // stored.
       for (int s = 0; s < 4; s++)
         expect_register_cutover(2 * s + pass / 2, pair[2 * s + pass / 2][1 - pass % 2].flow,
                                 "a forced cutover with the egress closed");
+
+      // a new pending source while the old slot keeps its packets
       for (int s = 0; s < 4; s++)
         csr_write_register(output_address(2 * s + pass / 2, PENDING_SOURCE), 32'h100 | filler.flow);
       repeat (5)
