@@ -271,7 +271,9 @@ module talc_slice_slot
 
     // A cleared slot that still has posted words to read restarts right behind them. Its ring
     // may be full up to those words, and a pending slot must find room for its next packet.
-    if (clear && unread_any && (keep == '0)) begin
+    // protect_end marks the end of the posted words only once no packet is kept and none was
+    // posted in the cycle before, so otherwise the pointer stays behind every stored word.
+    if (clear && unread_any && (keep == '0) && !keeping && !posted) begin
       write_pointer_next = protect_end;
     end
   end
