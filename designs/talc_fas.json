@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=cutover,marker_full_queue",
       "+test=gap,forced_cut_point,forced_arm_at_store,forced_arm_queued",
-      "+test=nomatch,stored_match_room,forced_keeps_current",
+      "+test=nomatch,stored_match_room,forced_keeps_current,pending_write_kept",
       "+test=forced,swap_twice,pending_room,restart_room,committed_room",
       "+test=race,burst_cutover,return_behind_committed",
       "+test=drops,malformed_room,drop_counts",

@@ -98,6 +98,13 @@ source follows. The bench reads ``CURRENT_SOURCE`` and, when it shows the first
 source, tells the model, which takes the earliest frame start that the rules
 allow and keeps it unsent at the head of the current slot.
 
+The model takes a cutover when its frame start leaves the egress. Behind a
+forced cutover that keeps current packets ahead of its frame start, that can be
+well after the swap, and a write of ``PENDING_SOURCE`` may fall in between. Such
+a write changes only the pending source: the model takes the new current source
+from the flow of the frame start, and packets of the newly written source stay
+with the pending slot.
+
 A search result is accepted when it is possible. A miss is legal once the wait
 limit may have run out or the current slot may have run short of room (fewer
 than 128 free words or at most one free descriptor), and it
@@ -711,6 +718,19 @@ with the repairs of release 1.3. Each one stays in a default run.
        error limit before output 6. The sweep of ``forced_arm_at_store`` with
        a second frame start lost packet 5, between the two frame starts, in
        its first step
+   * - ``pending_write_kept`` (``nomatch``)
+     - a write of ``PENDING_SOURCE`` does not discard the packets that a
+       forced cutover keeps, and a committed word is never overwritten
+       (Forced cutover, Committed words in the pending slot)
+     - output 4 keeps C behind a 32-word A and a 2-word B, and a third flow
+       sends 3-word packets behind the frame start. On commit 67f9c13 with
+       the case added, the write of the third flow in the first step (0
+       cycles after the frame start's last word) moved the old slot's write
+       position back onto C, and port 4 sent A, B and then packet 269 of
+       the third flow in C's place, in the ``nomatch`` run with seeds 1 and 2.
+       The case passes with the slot's clear held only while it keeps
+       packets, so it does not show the second half of the repair, the clear
+       in the cycle after a post
    * - ``forced_arm_at_store`` (``gap``)
      - a forced cutover to the playing flow sends its frame start once,
        whichever cycle the ``CUTOVER`` write meets its store in (Forced

@@ -850,12 +850,14 @@ package talc_model_pkg;
       talc_entry c;
       int index;
       talc_entry y;
-      if (!out.pending_enable && out.source_late < cycle - SEARCH_SLACK)
-        return "the pending source is disabled";
       index = -1;
       foreach (out.pending_list[i])
         if (index < 0 && out.pending_list[i].packet == p)
           index = i;
+      // a write that disables the source after the frame start was committed may follow the swap
+      if (!out.pending_enable && out.source_late < cycle - SEARCH_SLACK
+          && (index < 0 || out.source_early <= out.pending_list[index].commit_early))
+        return "the pending source is disabled";
       if (index < 0)
         return "the packet is not stored in the pending slot";
       c = out.pending_list[index];
@@ -998,6 +1000,9 @@ package talc_model_pkg;
         e = out.pending_list[i];
         if (e.discarded && e.discard_sure && e.discard_late < swap_early && i != index)
           continue;
+        // packets of a source written after the swap stay with the pending slot, which is rebuilt below
+        if (e.packet.flow != p.flow)
+          continue;
         if (e.discarded && i != index)
           e.status = MAYBE;
         e.discarded = 0;
@@ -1021,7 +1026,9 @@ package talc_model_pkg;
       out.sequence_offset = out.current_valid ? out.last_sequence + 16'd1 - p.sequence_number : 16'd0;
       out.current_offset = out.pending_offset;
       out.current_valid = 1;
-      out.current_flow = out.pending_flow;
+      // the flow of the frame start that the swap took: a PENDING_SOURCE write after the swap, while
+      // packets kept ahead of that frame start still leave, changes only the pending source
+      out.current_flow = p.flow;
       out.cutovers++;
       out.cutover_timestamp = p.timestamp + out.current_offset;
       out.cutover_packet = p;

@@ -4045,6 +4045,107 @@ module talc_fas_tb;
     check_spine_counters();
   endtask
 
+  // A write of PENDING_SOURCE does not discard the packets that a forced cutover keeps, and a word
+  // of a packet that the output has committed to sending is never overwritten (interface
+  // specification, sections Forced cutover and Committed words in the pending slot). Output 4
+  // plays one flow, and a forced cutover to a second flow takes its frame start F behind a 32-word
+  // current packet A and two 2-word packets B and C, so the old slot keeps what A leaves waiting.
+  // A third flow then sends 3-word packets back to back, and PENDING_SOURCE is written at a time
+  // swept from 0 to 60 cycles after F's last word, so that the write lands after the swap: to the
+  // third flow, to it without enable, and to the flow that now plays, whose packets then follow on
+  // the port. Each sweep runs once with out_ready high and once with it held low for 160 cycles
+  // from A's first word, in steps of one cycle for the first and of three for the others. A, B, C,
+  // F and the packet behind F must leave once, in that order and with their own words.
+  localparam int KEPT_OUTPUT = 4;
+
+  task automatic pending_write_kept();
+    talc_source flows[2];
+    talc_source third;
+    int step;
+    step = 0;
+    flows[0] = new_source(140, 2, 4, 4, 16'($urandom), $urandom);
+    flows[1] = new_source(141, 2, 4, 4, 16'($urandom), $urandom);
+    third = new_source(142, 4, 3, 3, 16'($urandom), $urandom);
+    begin
+      int played[$];
+      talc_source playing[$];
+      played = '{KEPT_OUTPUT};
+      playing = '{flows[0]};
+      play(played, playing);
+    end
+    // One task call a step, so that the loops unroll no copies of the step
+    // Every delay with the third flow written and out_ready high, every third delay in the other runs
+    for (int run = 0; run < 6; run++) begin
+      for (int delay = 0; delay <= 60; delay += run == 0 ? 1 : 3) begin
+        pending_write_kept_step(flows[step % 2], flows[(step + 1) % 2], third, run % 3, run >= 3, delay);
+        step++;
+      end
+      check_output_registers(KEPT_OUTPUT);
+    end
+    check_spine_counters();
+  endtask
+
+  // target 0 writes the third flow, 1 the third flow without enable, 2 the flow that the cutover plays
+  task automatic pending_write_kept_step(talc_source now, talc_source next, talc_source third, int target,
+                                         bit closed, int delay);
+    talc_source behind;
+    talc_packet packets[$];
+    int idle[$];
+    int expected[$];
+    bit [31:0] cutovers;
+    bit [31:0] written;
+    string what;
+    behind = target == 2 ? next : third;
+    written = {23'd0, target != 1, 8'(behind.flow)};
+    what = $sformatf("with PENDING_SOURCE written %08x %0d cycles after F's last word, out_ready %s",
+                     written, delay, closed ? "low for 160 cycles" : "high");
+    csr_read_register(output_address(KEPT_OUTPUT, CUTOVERS), cutovers);
+    set_pending(KEPT_OUTPUT, next.flow, 1'b1, 32'd0);
+    send(packet_of(next, 1, 12, 1'b1));
+    wait_ingress_idle();
+    wait_cycles(20);
+    csr_write_register(output_address(KEPT_OUTPUT, CUTOVER), 32'h3);
+    packets = '{packet_of(now, 32, 16, 1'b0), packet_of(now, 2, 16, 1'b0), packet_of(now, 2, 16, 1'b0),
+                packet_of(next, 4, 16, 1'b0), packet_of(next, 2, 16, 1'b1)};
+    idle = '{0, 0, 0, 0, 0};
+    while (packets.size() < 45) begin
+      packets.push_back(packet_of(behind, 3, 16, packets.size() % 4 == 0));
+      idle.push_back(0);
+    end
+    // Nothing else may leave, except with the playing flow written: its packets fill the current
+    // slot's descriptor queue behind A and some are dropped (plan, section Open weaknesses), so only
+    // the first five are compared then, and the model judges every packet that leaves
+    expected.delete();
+    for (int k = 0; k < 5; k++)
+      expected.push_back(packets[k].id);
+    if (closed)
+      ready_mode = READY_LOW;
+    fork
+      send_watched(KEPT_OUTPUT, packets, idle);
+      begin
+        if (closed) begin
+          wait_cycles(160);
+          ready_mode = READY_HIGH;
+        end
+      end
+      begin
+        // the last words of A, B, C and F
+        for (int last = 0; last < 4; last++)
+          do
+            @(posedge clk);
+          while (!(in_valid === 1'b1 && in_last === 1'b1));
+        wait_cycles(delay);
+        csr_write_register(output_address(KEPT_OUTPUT, PENDING_SOURCE), written);
+      end
+    join
+    while (target == 2 && watched.size() > 5)
+      void'(watched.pop_back());
+    expect_watched(KEPT_OUTPUT, expected, what);
+    wait_until_current(KEPT_OUTPUT, next.flow, 100);
+    expect_register(output_address(KEPT_OUTPUT, CUTOVERS), cutovers + 1,
+                    $sformatf("CUTOVERS of output %0d %s", KEPT_OUTPUT, what));
+  endtask
+
   // A matched cutover must find a frame start that the pending slot stored before the search
   // started, although the current slot reaches its reserve of descriptors two cycles into the
   // search. First with the playing flow as pending source, so that the pending slot stores T itself,
@@ -4475,6 +4576,7 @@ module talc_fas_tb;
           forced_queued_behind();
         end
         "forced_keeps_current": forced_keeps_current();
+        "pending_write_kept": pending_write_kept();
         "stored_match_room": stored_match_room();
         "burst_cutover": burst_cutover();
         "return_behind_committed": test_return_behind_committed();
