@@ -29,7 +29,8 @@ $(SLICE_BUILD)/7_1_global_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_FLOW)/glob
 $(SLICE_BUILD)/7_2_route.odb: $(SLICE_BUILD)/7_1_global_route.odb $(SLICE_FLOW)/route.tcl
 	$(call slice_stage,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/7_2_route.log)
 
-# Extraction, routing ECO, extraction again, the Vt-swap ECO, then the routing ECO's second round
+# Extraction, routing ECO, extraction again, the Vt-swap ECO, the routing ECO's second round, the routing repair
+# and the last Vt swaps
 $(SLICE_BUILD)/%.spef: $(SLICE_BUILD)/%.odb $(SLICE_FLOW)/extract.tcl
 	STAGE=$* $(call slice_stage,$(SLICE_FLOW)/extract.tcl,$(SLICE_BUILD)/$*_extract.log)
 
@@ -64,7 +65,13 @@ $(SLICE_BUILD)/8_3_repair.odb: $(SLICE_BUILD)/8_2_eco.odb $(SLICE_FLOW)/route_re
 	REPAIR_INPUT=8_2_eco REPAIR_OUTPUT=8_3_repair \
 	  $(call slice_stage,$(SLICE_FLOW)/route_repair.tcl,$(SLICE_BUILD)/8_3_repair.log)
 
-$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_3_repair.odb $(SLICE_FLOW)/finish.tcl
+# Vt swaps on the extraction of the repaired route, where the second routing ECO's new wires show
+# (see vt_final.tcl)
+$(SLICE_BUILD)/8_4_vt.odb: $(SLICE_BUILD)/8_3_repair.odb $(SLICE_BUILD)/8_3_repair.spef $(SLICE_FLOW)/vt_final.tcl \
+  $(SLICE_FLOW)/margins.tcl $(SLICE_BACK_COMMON)
+	$(call slice_stage,$(SLICE_FLOW)/vt_final.tcl,$(SLICE_BUILD)/8_4_vt.log)
+
+$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/8_4_vt.odb $(SLICE_FLOW)/finish.tcl
 	$(call slice_stage,$(SLICE_FLOW)/finish.tcl,$(SLICE_BUILD)/8_final.log)
 
 # Hand-off names that sign-off and the top level read

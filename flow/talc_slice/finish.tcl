@@ -3,7 +3,7 @@
 source flow/common/session.tcl
 source flow/common/checks.tcl
 
-read_db $env(BUILD_DIR)/8_3_repair.odb
+read_db $env(BUILD_DIR)/8_4_vt.odb
 
 # fill
 # Every row is filled, as the deck wants. The fillers carry only the rails, so the routing

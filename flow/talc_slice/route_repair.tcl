@@ -39,6 +39,7 @@ foreach marker $markers {
 }
 puts "router markers: [llength $markers], nets at them: [llength $marker_nets]"
 if {![llength $markers]} {
+  file copy -force ${input}_drc.rpt ${output}_drc.rpt
   write_db $output.odb
   exit
 }
