@@ -745,6 +745,10 @@ that a path that the flow leaves just met does not flip at sign-off.
        on wires over 100 ps
      -
      - 5%, and nets over the limit buffered
+   * - slice Vt swap after the routing repair
+     - 5 ps, and 20 ps on paths to the outputs
+     -
+     -
    * - top ECO rounds
      - 5 ps
      - 12 ps
@@ -752,7 +756,15 @@ that a path that the flow leaves just met does not flip at sign-off.
 
 The stages before detailed routing work on estimated parasitics, so they
 aim 10 to 15 ps high. The routed stages work on extracted parasitics and
-aim 5 ps high for setup. The top's ECO reads the slices through their timing
+aim 5 ps high for setup. The second routing ECO sizes on the parasitics of
+the stage before it, and the wires that it routes again can leave setup
+misses that only the extraction after it shows (``make signoff 18``: +4.1 ps
+in the stage, -38.0 ps on its extraction). A last Vt swap on that extraction
+keeps every wire. The output budgets count from the register whose clock
+arrival is nearest the mean, which the SDC picks when it is read, in this
+stage before the parasitics, so the stage and sign-off can pick different
+registers; sign-off read -0.4 ps on ``egress_request_words[2]`` after that
+ECO. The stage therefore works to 20 ps on the paths to the outputs. The top's ECO reads the slices through their timing
 views, and flat timing across both levels can read a boundary path a few
 picoseconds differently, so its hold margin is 12 ps. The memory paths carry
 their own 50 ps (see Memory paths).
@@ -1023,6 +1035,18 @@ cases run at both levels in the runs named in the testbench plan.
        new value once the last of them is posted
      - ``forced_arm_queued`` (``gap`` run), failed with another flow pending,
        passes
+   * - A write of ``PENDING_SOURCE`` while the old current slot keeps
+       packets for a forced cutover
+     - Fixed. A clear of a slot with posted, unread words restarted its
+       write position at the end of the last posted packet, which lies ahead
+       of the kept packets, so the next source's first word was stored over
+       the first of them. The overrun check compares the write position with
+       the oldest unread word for equality only, so it never stops a position
+       that starts inside the unread words. A clear now leaves the write
+       position where it is while the slot keeps packets, and in the cycle
+       after a post, when the end of the posted words does not yet take in
+       the new packet
+     - ``pending_write_kept`` (``nomatch`` run), failed, passes
    * - Two cutovers of one output while a packet that the output committed
        to before the first one is still being read
      - Required behaviour (interface specification, section Outputs, slots

@@ -686,6 +686,21 @@ The other four change nothing that the ports can show:
   first words over the twelve runs, and the packet start was never read
   before the next accepted first word loaded it again.
 
+The draws on commit dc67d8d, run in CI, caught 26 of 30 in the slice (2
+more hung and were stopped) with 17 of 20 of the control logic, and 27 of
+30 at the top level with 19 of 20. Every survivor but one is explained
+above: the reach of the swap wait and the lane queue wait in the slice, the
+collar write on a functional read in its control draw, and the fresh flag,
+the grant stop, the running flag and the packet start at a refused first
+word at the top. The new one holds ``!posted`` at 1 in slot 2's restart
+condition, so that a clear in the cycle after a post moves the write
+position to the end of the posted words before that end takes in the new
+packet, which is the start of that packet. ``pending_write_kept`` passes
+with it. Why no step of that case shows the overwrite at the egress was not
+traced; it may be that the posted packet is read before the next source's
+first word reaches the ring. The mutant stays a survivor, listed here,
+until a case catches it.
+
 Design failures
 ---------------
 

@@ -54,10 +54,11 @@ wire for pins within 45 by 5 um. The worst path after the Vt swap runs from
 ``fanout_buffer9523`` (957.8 ps) to ``u_memory5``'s ``wd_in[80]``.
 
 The keep-outs were therefore moved to a repair stage after the second routing
-ECO, on the memory sides that still have a marker only (commit 7c31f94, run
-record ``make_signoff_18``). A first form of that stage kept M3 and M5 out
-along all 16 memory sides and routed 243 nets again. It still had 6
-violations after 25 router iterations and was stopped.
+ECO, on the memory sides that still have a marker only (commit 7c31f94). Run
+by hand on ``make signoff 16``'s database from that ECO, it routed 24 nets
+again and ended with no router violation. A first form of that stage kept M3
+and M5 out along all 16 memory sides and routed 243 nets again. It still had
+6 violations after 25 router iterations and was stopped.
 
 Not done
 --------

@@ -2,8 +2,10 @@
 # The second routing ECO sizes on the first one's parasitics, and the wires that it routes again can
 # leave setup misses that only the extraction after it shows (make signoff 18: +4.1 ps in that stage,
 # -38.0 ps on its extraction). Cells on those paths are swapped to SLVT, which keeps every wire. The
-# output budgets count from the mean clock arrival, which this stage and sign-off take from different
-# registers, so the paths to the outputs are swapped up to 20 ps of slack and the others up to 5 ps.
+# output budgets count from the register whose clock arrival is nearest the mean, which the SDC picks
+# when it is read, here before the parasitics, so this stage and sign-off can pick different registers
+# (sign-off read -0.4 ps on egress_request_words[2] there). The paths to the outputs are therefore
+# swapped up to 20 ps of slack, and the others up to 5 ps.
 
 source flow/common/session.tcl
 source flow/talc_slice/corners.tcl
