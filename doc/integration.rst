@@ -11,7 +11,8 @@ build of commit aad9961, ``talc_slice`` and ``talc_fas`` both read SIGNOFF
 PASS, and every one of our own checks passed on the same data, flat timing
 and the flat clock tree of both levels included. The figures in these notes
 are that release's unless a section says otherwise. Release 1.3, the RTL in
-the tree now, is not signed off (README, section Status). Outside scan shift the block drops the setup
+the tree now, has the layout of ``make signoff 18``, whose results the README
+gives (section Status). Outside scan shift the block drops the setup
 check on ``test_so`` and, at the top, on ``test_si`` in func and mbist, and
 keeps their hold checks (plan, section Timing exceptions).
 

@@ -7,12 +7,17 @@ Release 1.3, in progress
 Release 1.3 is a new implementation of both levels from ``rtl/``. The RTL is
 release 1.1's with ``CUTOVER_TIMESTAMP`` at offset ``0x2C`` of each output
 (interface specification, sections Output registers, Cutover timestamp and
-Where requests meet) and nine repairs, each with a bench case in a default
+Where requests meet) and eleven repairs, each with a bench case in a default
 run that failed before it (verification plan, section Design failures):
 
 * a forced cutover holds the current slot's posts from the frame start that
   it takes, and in the first cycle of the arm, so that frame start leaves
   once, also when the ``CUTOVER`` write meets its store;
+* a forced cutover keeps the current packets stored before its frame start
+  and sends them ahead of it;
+* a write of ``PENDING_SOURCE`` while the old current slot keeps those
+  packets leaves the slot's write position behind them, so the next source
+  does not overwrite them;
 * the reserves end a search from its fifth cycle, so a frame start stored
   before the search is found;
 * a takeover, a forced and a matched cutover complete during back-to-back
@@ -35,19 +40,24 @@ slice's electrical repair before its global route, since the installed
 OpenROAD aborted the incremental reroute of a net that that repair added on
 routed estimates (run record ``make_signoff_15``), and the global route in
 resistance-aware mode with only new and resized cells moved by legalizing
-after repair (run record ``make_signoff_16``). One fault is open (plan,
-section Open weaknesses): packets behind a long packet of one output wait in
-descriptors, so throughput there depends on the depth (failing case
-``long_packet_queue``). Current packets that wait to be posted when a forced
-cutover stores its frame start are now kept and sent ahead of it (case
-``forced_arm_queued``), which is not yet in the layout of that run.
+after repair (run record ``make_signoff_16``), and a routing repair stage
+after the second routing ECO, which keeps M3 and M5 out beside each memory
+side that still has a router marker and routes the nets there again (plan,
+section Floorplan). One fault is open (plan, section Open weaknesses):
+packets behind a long packet of one output wait in descriptors, so
+throughput there depends on the depth (failing case ``long_packet_queue``).
 
-Release 1.3 is not signed off. ``make signoff`` builds it as it built
-release 1.1, with ``--record`` at both levels. Its layout is that of
-``make signoff 16``, on commit cf61e66 (run record ``make_signoff_16``):
-the slice meets setup and hold and fails routing on one marker at a pin
-of ``u_memory3``, the top fails only on the slice's verdict, and every
-project check passes. The marker is listed in ``signoff/pending``.
+``make signoff`` builds release 1.3 as it built release 1.1, with
+``--record`` at both levels. Its layout is that of ``make signoff 18`` (run
+record ``make_signoff_18``), made in two parts in one build folder: a clean
+checkout of commit d0fcbca built the slice, whose sign-off failed slack
+alone, and the same checkout moved to commit 7a1f57a, which adds the
+slice's last Vt-swap stage, rebuilt the slice from its routing repair on and
+then everything after it. ``talc_slice`` read SIGNOFF PASS with 28
+checks (setup +0.5 ps at SS, hold +8.0 ps at FF). The top's sign-off run
+had passed every check that had ended, and its design-rule check had not
+ended when this was written, so release 1.3 is not yet signed off. The
+README, section Status, gives the figures.
 
 Release 1.2, not signed off
 ---------------------------

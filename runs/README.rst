@@ -506,3 +506,13 @@ view, so they are estimates.
      - 0
      - slice 0 after the detailed route
      - slice 570,721 um globally routed
+   * - ``make_signoff_18``
+     - ``make signoff`` of d0fcbca's RTL, the slice from its routing repair
+       on and everything after it rebuilt at 7a1f57a; ``talc_slice``
+       SIGNOFF PASS, the top's sign-off not ended when recorded
+     - slice +0.5 (-38.0 before the last Vt swap), top +151.0
+     - 0
+     - slice +8.0, top +12.1
+     - 0 (slice)
+     - slice 0 router violations
+     - slice 5,080.4 cell area, 494,954 um routed

@@ -22,15 +22,15 @@ talc_slice,bench_egress_gbps,144.14
 talc_slice,bench_ingress_gbps,144.14
 talc_slice,bench_ingress_to_write_cycles,6
 talc_slice,bench_read_to_egress_cycles,8
-talc_slice,cell_area_um2,4976.78
+talc_slice,cell_area_um2,5080.42
 talc_slice,core_area_um2,29717.5
 talc_slice,die_area_um2,30097.6
 talc_slice,excepted_endpoints,20
 talc_slice,exceptions,5
-talc_slice,hold_slack_ns,0.006768
+talc_slice,hold_slack_ns,0.008021
 talc_slice,period_ns,0.888
-talc_slice,power_mw,78.6243
-talc_slice,setup_slack_ns,0.00328
-talc_slice,synth_cells,33523
-talc_slice,timed_endpoints,34031
-talc_slice,wire_length_um,492363
+talc_slice,power_mw,78.781
+talc_slice,setup_slack_ns,0.00053
+talc_slice,synth_cells,34322
+talc_slice,timed_endpoints,34523
+talc_slice,wire_length_um,494954

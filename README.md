@@ -25,31 +25,41 @@ and how to rebuild it.
 
 Release 1.3, the RTL in `rtl/`, is release 1.1's design with the read-only
 register `CUTOVER_TIMESTAMP` at offset `0x2C` of each output (interface
-specification, section Cutover timestamp) and nine repairs, each with a
+specification, section Cutover timestamp) and eleven repairs, each with a
 bench case in a default run that failed before it (verification plan,
-section Design failures). It is not signed off. Its last layout is that of
-`make signoff 16`, on a clean checkout of commit cf61e66 (run record
-`make_signoff_16`):
+section Design failures). Its layout is that of `make signoff 18` (run
+record `make_signoff_18`), whose RTL and flow are those of the tree:
 
-- `talc_slice`: SIGNOFF FAIL, 25 checks passed. Setup +3.3 ps at SS and
-  hold +6.8 ps at FF are met, and routing fails on one M4 spacing marker
-  between memory 3's `addr_in[3]` net and the memory (listed in
-  `signoff/pending`). Slack and electrical failed only on their stale
-  `signoff/pending` rows, which are now removed;
-- `talc_fas`: SIGNOFF FAIL, 28 checks passed, only levels failed, which
-  reads the slice's verdict; setup +33.7 ps, hold +7.3 ps;
-- the project's own checks all passed: memory slack (57.0 ps or more),
-  flat timing in every mode and corner, the flat clock tree, scan shift,
-  X propagation, SLVT share, outline and the hand-off views.
+- `talc_slice`: SIGNOFF PASS, 28 checks passed; setup +0.5 ps at SS,
+  hold +8.0 ps at FF, static drop 0.35% on VDD and 0.34% on VSS, 78.8 mW;
+- `talc_fas`: its sign-off run passed every check that had ended when this
+  was written (setup +151.0 ps at SS, hold +12.1 ps at FF, static drop
+  0.80% on VDD and 1.02% on VSS); its design-rule check and the checks
+  that follow it had not ended, so it has no verdict here;
+- the project's own checks: memory slack 55.4 ps (no pin below 50 ps),
+  flat timing at SS in every mode (worst setup +0.5 ps inside the
+  slices, +4.2 ps at the top; hold +13.5 ps), the flat clock tree at SS
+  (499.9 ps late insertion, 46.4 ps skew), scan shift (slice 10 chains of
+  510 to 511 flops, top 48 chains of 87 to 511), X propagation and the SLVT
+  share (slice 11.3%, top 18.9%) passed; flat timing at FF, the outline
+  check and the hand-off views had not ended.
+
+That run was made in two parts in one build folder. A clean checkout of
+commit d0fcbca, which holds this RTL, built the slice, whose sign-off then
+failed slack alone (-38.0 ps at SS). Commit 7a1f57a adds the slice's last
+Vt-swap stage, and `make signoff` of the same checkout moved to that commit
+rebuilt the slice from its routing repair on, since the earlier stages'
+inputs had not changed, and then the whole top level and both sign-off
+runs. The own checks above ran on the same data in a folder of their own.
+No single clean checkout of one commit was taken through `make signoff`
+end to end for this RTL, and with the top's verdict missing, release 1.3 is
+not yet signed off. `signoff/pending` lists nothing.
 
 One fault of the same kind as the repairs is open (plan, section Open
 weaknesses): packets behind a long packet of one output are dropped for a
 full descriptor queue, so throughput there depends on the depth. Its case,
 `long_packet_queue`, fails and is left out of the default runs (verification
-plan, section Known misses). Current packets that wait to be posted when a
-forced cutover stores its frame start are now kept and sent ahead of it
-(`forced_arm_queued`, in the default runs), a change made after the layout
-above.
+plan, section Known misses).
 
 Release 1.2 was to add `CUTOVER_TIMESTAMP` as a functional ECO on release
 1.1's layouts and is not signed off (run record `release_1_2_eco_3`).
@@ -65,7 +75,7 @@ Release 1.1's figures come from `make signoff 5`, and the last column's
 from `make signoff 9`, of an earlier RTL of release 1.3 (commit 6dfb0be),
 whose top-level sign-off run had not ended when it was recorded. The
 figures of the current RTL's layout are in the run record
-`make_signoff_16`. Records are in `runs/`.
+`make_signoff_18` and in section Status. Records are in `runs/`.
 
 | Target (specification) | Bound | Release 1.1 (`make signoff 5`) | Release 1.3 at 6dfb0be (`make signoff 9`) |
 |---|---|---|---|
@@ -119,7 +129,7 @@ by default. Release 1.1's changes:
   counter, and a pending slot refuses and counts a packet that would reach an
   unread committed word.
 
-Release 1.3's repairs add nine cases, listed with what each saw before
+Release 1.3's repairs add eleven cases, listed with what each saw before
 its repair in the verification plan, section Design failures. The mutant
 draws of release 1.1 caught 29 of 30 at both levels (19 of 20 control), and
 the second top-level draw 28 of 30 and 19 of 20. The verification plan
